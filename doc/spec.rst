@@ -1,0 +1,356 @@
+===============================
+vpe_tile specification
+===============================
+
+.. ===========================================================================
+.. spec.rst : architecture, floorplan, clocking and budgets
+.. ===========================================================================
+
+1 Design
+========
+
+``vpe_tile`` is the vector processing tile of a many-core accelerator. A
+cluster holds 64 tiles in an 8 x 8 grid of abutted tiles, and the chip holds
+six clusters. Each tile takes decoded two-slot bundles from the RV32 control
+core of its row and issues, in order, one arithmetic and one memory or
+transfer operation each cycle. It holds a register file of 16 entries of 128
+bits in flip-flops, four lanes of BF16 multiply and FP32 add, a 32 KB local
+store of 16 SRAM macros behind a two-port crossbar, a DMA engine with an
+8-entry queue of two-dimensional strided transfers, lossless row and column
+broadcast rings with receive FIFOs, a barrier, and a 288-bit feed-through of
+the cluster's memory return channel.
+
+The tile is one flat block in ASAP7. It is timed at 1,176 ps (850 MHz) at the
+SS corner, 0.63 V and 100 C, with 5% on-chip variation. The ports, the
+instruction set and the software-visible registers are specified in the
+interface document. This document gives the structure behind them.
+
+1.1 Names
+---------
+
+The names below are used by the constraints, the flow and the sign-off
+configuration.
+
+====================== ==========================================
+item                   name
+====================== ==========================================
+top module             ``vpe_tile``
+clock                  ``clk``
+reset                  ``rst_n``, active low, synchronous
+modes                  ``func`` (1,176 ps), ``shift`` (10 ns)
+SRAM macro             ``fakeram_256x64``, 16 instances
+register-file size     parameter ``ENTRIES``, 16 (12 to 20 allowed)
+====================== ==========================================
+
+1.2 Throughput and latency
+--------------------------
+
+The tile sustains the rates below, which the testbench measures at the ports.
+
+=============================== ================= =============================
+figure                          target            source
+=============================== ================= =============================
+4-wide multiply-adds a cycle    1.0               arithmetic slot
+loads, stores or transfers      1.0 a cycle       memory slot
+DMA bytes a cycle               16                DMA port of the banks
+load-to-use latency             4 cycles (max 6)  section 3.2
+ring hop, row and column        1 cycle           section 5
+return channel hop              1 cycle           section 1.3
+=============================== ================= =============================
+
+1.3 Return channel
+------------------
+
+The cluster's memory return channel (256 data and 32 sideband bits) enters at
+the north edge and leaves at the south edge. Inside the tile it passes one
+register stage with no reset and no enable, and that stage is scanned with
+the rest of the tile.
+
+2 Units
+=======
+
+The tile is divided into the units below. The cell counts are estimates
+after scan, clock tree, hold and repair, and section 7 compares them with the
+placed counts.
+
+================== ===================================================== ========
+unit               contents                                              cells
+================== ===================================================== ========
+issue              link skid buffer, decode, scoreboard, barrier,          1,500
+                   address registers
+register file      16 x 128 flip-flops, one clock gate an entry, four     11,000
+                   read ports with bypass, two write ports
+lanes (4)          BF16 multiply, two-stage FP32 add                       8,000
+memory pipeline    A, M, X and W control of the memory slot                  500
+local store        8 banks of two macros, bank input registers,            6,000
+                   two-port crossbar
+DMA                8-entry queue, address generators, reply tags           4,000
+network port       input and output registers by class, configuration     2,000
+rings (2)          tap, injection, 4-entry send buffer, 4-entry            4,200
+                   receive FIFO, return-path register
+return channel     288 flip-flops                                            600
+clock tree, hold,                                                          8,400
+repair
+total                                                                    about 46,000
+================== ===================================================== ========
+
+3 Pipeline
+==========
+
+3.1 Issue
+---------
+
+A bundle enters a two-entry skid buffer whose head is the link register (L).
+``issue_ready`` is a register that is high when the buffer will have room in
+the next cycle, so the link runs at one bundle a cycle. Decode and issue (D)
+read the head. Every hazard and resource check in D is made from registered
+state, and the barrier release is the only input that reaches the issue
+enable, through one gate level. After D the pipeline never stalls.
+
+3.2 Stages
+----------
+
+The stages after D are listed below.
+
+=============== ================== ================= ================= ================ ===================
+slot            1                  2                 3                 4                5
+=============== ================== ================= ================= ================ ===================
+arithmetic      R: read ra, rb,    E1: 8 x 8         E2: product       E3: align with   E4: add, normalize,
+                rc, bypass         multiply          exponent, format  rc               round, write
+load            R: address add     A: bank select,   M: macro samples  X: crossbar to   W: write
+                                   bank register     at the end        result register
+store           R: read v,         A: bank register  M: macro writes
+                address add                          at the end
+send, DMAQ      R: read v          buffer or queue
+                                   write
+receive         R                  A                 M                 X: FIFO pop to   W: write
+                                                                       result register
+=============== ================== ================= ================= ================ ===================
+
+Every result is written at the end of stage 5, so writes complete in issue
+order. A load result is bypassed from the result register into R, for a
+load-to-use latency of 4. An arithmetic result is written at the end of E4
+and is also held for one cycle in a result register of each lane. The addend
+of an operation in E1, E2 or E3 takes that register's value when it belongs to
+the addend's register, so an accumulation (d = a x b + d) can issue two cycles
+after its producer. Two interleaved accumulators therefore keep the lanes
+busy every cycle. The add takes two stages because one cycle cannot hold the
+36 gate levels of align, add, normalize and round at SS.
+
+3.3 Memory pipeline
+-------------------
+
+The load/store unit has one access a cycle into the banks and the DMA port
+another. Byte address bits 6:4 select the bank and bits 14:7 the row. At the
+end of A the bank input registers take the address, data and enables of the
+access granted to each bank. The macro samples them at the end of M and drives
+its output 218 ps after that edge, and in X the crossbar takes each port's
+bank output into its result register. No bank output register is needed, so
+the load-to-use latency is 4 with two cycles to spare against the limit of 6.
+
+4 DMA and network port
+======================
+
+4.1 Network port
+----------------
+
+Each class has its own input register and ready, so a request that is waiting
+for the output never holds back a response. Responses are consumed inside the
+tile, and a REPLY needs only a bank write. Requests are served in order. A
+WRITE needs a bank write, a READ a bank read and a response slot, and a FENCE
+the response slot and no earlier WRITE still on its way to a bank. The output
+register offers a waiting response first, and alternates between the classes
+when the offered flit was not taken. Because responses never wait for
+requests, the cycle in which two tiles each hold the other's FENCE while their
+WRITEs are blocked cannot form.
+
+4.2 DMA engine
+--------------
+
+The queue holds 8 descriptors. Transfers start in queue order, and the
+running transfer moves one beat a cycle. Up to 8 transfers may be waiting for
+replies or a FENCE_ACK at once. A per-slot counter of beats still to land
+completes a get, and the FENCE_ACK completes a put. The retire pointer
+advances over completed transfers only, which gives the in-order completion
+that DMAWAIT needs. Replies are tagged with the slot, its epoch and the
+generation set by software, so late replies from before a reset or from an
+earlier use of a slot are dropped.
+
+4.3 DMA port of the banks
+-------------------------
+
+The DMA port serves incoming replies first, then alternates between incoming
+requests and put reads. It loses to the load/store unit at a bank, and after
+four losses in a row it asks issue for a bubble in the memory slot.
+
+5 Rings
+=======
+
+5.1 Lossless lap
+----------------
+
+A ring word carries its payload once round a lap of 16 slots: 8 forward taps
+and 8 return-path registers. The sender frees the slot only when every
+receiver has set its ``got`` bit, and otherwise sends the word again in the
+same slot. A receiver that refuses a word for lack of FIFO space remembers its
+slot by a free-running 4-bit count of the cycles, which repeats with the lap,
+and takes no word of that sender until that slot comes round again. With
+injection stopped while any own word is on a second lap, every receiver sees
+each sender's words in the order they were sent. The return path closes the
+ring inside the row's tiles, so no wire runs the length of a row and the
+cluster needs no register outside the tiles.
+
+5.2 Tap and injection
+---------------------
+
+The incoming word feeds the receive tap and the injection multiplexer with no
+register in front, so the outgoing register at the east (south) edge is the
+only register of the forward path and a hop takes one cycle. The return path
+has its own register, with no logic. Both keep moving while the tile is in
+reset, and the tap of a tile in reset sets its ``got`` bits, frees or re-sends
+its own returning words, and injects nothing.
+
+5.3 Decisions from the protocol models
+--------------------------------------
+
+The ring protocol and DMA completion were model-checked before their RTL was
+written, with the models listed in section 9. The decisions below were taken
+there.
+
+=================================================== ================================================
+question                                            decision
+=================================================== ================================================
+how a receiver recognizes the word it refused        by slot, from the cycle count modulo the lap
+when a sender may inject after a refusal             only once no own word is on a second lap
+what frees an empty reserved slot                    only a sender with its own reservation takes it
+what a reset tile does with its own returning words  frees complete ones, re-sends incomplete ones
+=================================================== ================================================
+
+6 Clock, reset and test
+=======================
+
+6.1 Clock
+---------
+
+The clock enters at the middle of the west edge and is built as one tree
+rooted at the centre of the tile. The SRAM clock pins hang on the register
+tree, at least 30 ps ahead of the bank input registers at FF (about 50 ps at
+SS). That reduces the hold buffering at the macro inputs, whose hold time is
+50 ps, and the read path in X gains the same time.
+
+6.2 Reset
+---------
+
+``rst_n`` is registered twice at the west edge. The first register clears the
+port ready flops, so no port accepts a transfer in a cycle whose closing edge
+resets the logic behind it. The second fans out to the control state with a
+full cycle. Data registers have no reset. The interface document gives the
+cycle-by-cycle behaviour.
+
+6.3 Scan
+--------
+
+Every flip-flop except those inside the macros is scanned, with ASAP7's SDFH
+cells. They have only an inverted output, so each chain inverts. Eight chains
+of about equal length are stitched by location in horizontal stripes, from
+``scan_in[i]`` at the west edge to ``scan_out[i]`` at the east edge.
+``scan_en`` drives the test enable of every clock gate. The ``func`` mode
+holds ``scan_en`` at 0 by case analysis, and the ``shift`` mode holds it at 1.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is square. Its side follows from a starting utilization of 48% over
+the synthesized cell area and the 16 macros (16.72 x 42.00 um each,
+11,236 um2 together). The macros fill a north row (banks 0 to 3) and a south
+row (banks 4 to 7), flush with the core edge. A bank is a mirrored macro with
+its pins facing east, a channel of about 12 um, and an unmirrored macro with
+its pins facing west. The bank input registers and the hold buffers of the
+macro inputs sit in that channel. The band between the rows holds the logic,
+placed from west to east in the order of the data flow.
+
+================ ==============================================================
+region           contents
+================ ==============================================================
+west strip       link register, issue, barrier, reset pipeline
+west centre      register file
+centre           lanes, memory pipeline and crossbar, ring taps, return channel
+east strip       DMA, network port, configuration, row ring outgoing register
+================ ==============================================================
+
+7.2 Pins
+--------
+
+Pins on the west and east edges use M4 and M6, and pins on the north and
+south edges use M5 and M7. Ports of opposite edges that abut (``row_out_`` and
+``row_in_``, ``row_wrap_out_`` and ``row_wrap_in_``, the column groups, and
+``ret_out_`` and ``ret_in_``) sit at the same offset along the edge. The
+column ring and return channel pins are placed in the middle of the north and
+south edges, and their wires cross the macro rows on M5 to M7, which the
+macros leave free.
+
+7.3 Power
+---------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M6 straps that also reach the macros' M4 supply pins, and M7,
+M8 and M9 meshes, denser over the macro rows. The tile's supply pins are its
+M9 straps. Static IR drop is judged with feed points at the chip's bumps over
+the tile, each rail on a 50 um pitch and each bump fed as its pad footprint
+on the M9 straps under it, with each macro taken at 2.0 mW. The limit is 2% for
+each rail.
+
+8 Budgets
+=========
+
+8.1 Port budgets
+----------------
+
+Budgets are input and output delays against the mean clock arrival at the
+tile's registers. Abutted tiles must close with each other, so an output path
+to a neighbour takes at most that neighbour's input budget, and the output
+delay is the period less the setup uncertainty less that budget. An input path
+takes at most the period less the uncertainty less its own budget. The table
+below gives the delays and what is left inside the tile, all in ps.
+
+================================ ======== ========= ==========================
+ports                            input    output    left inside the tile
+================================ ======== ========= ==========================
+``row_in_``, ``col_in_``         420                721 (through the tap)
+``row_out_``, ``col_out_``                721       420
+``row_wrap_in_``, ``col_wrap_``  420      721       721 in, 420 out
+``ret_in_``                      470                671
+``ret_out_``                              671       470
+``net_``                         530      530       611
+``barrier_``, ``rst_n``          590      590       551
+``issue_``                       640      640       501
+``scan_`` (func)                 590      590       551
+every port (shift)               4,000    4,000
+================================ ======== ========= ==========================
+
+Inputs other than the forward rings are registered at their edge, with no
+logic in front except the barrier release. Outputs come straight from
+registers. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+8.2 Critical paths
+------------------
+
+The longest paths are E3 and E4 of the accumulate loop (about 18 gate levels
+each at about 35 ps a level in LVT at SS), the barrier release into the issue
+enable, the bank select in A, the macro output through the crossbar in X, and
+the forward ring from ``row_in_`` through the tap into the outgoing register.
+Placed timing at the first full layout must come within 5% of the period at
+SS, with scan flip-flops, clock gates, OCV and uncertainty in. At most 25% of
+the cells are SLVT, and LVT is unrestricted.
+
+9 Verification
+==============
+
+The transaction-level reference model and the testbench are written from this
+specification and the interface document. The protocol models check the ring
+and DMA completion at the smallest size where requests collide. The testbench
+runs are listed in the verification plan, and the figures that they print are
+held to the specification's limits by the sign-off configuration.

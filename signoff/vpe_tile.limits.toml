@@ -1,0 +1,133 @@
+# vpe_tile: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2.0
+
+[power]
+macro_mw.fakeram_256x64 = 2.0       # each macro at full rate
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# functional port budgets, by edge
+[[timing.port]]
+name = ["col_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["ret_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+# a neighbour's input budget bounds our output path, so abutted tiles close
+[[timing.port]]
+name = ["col_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.721]
+
+[[timing.port]]
+name = ["ret_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.671]
+
+[[timing.port]]
+name = ["row_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["issue_*"]
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["barrier_*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["row_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.721]
+
+[[timing.port]]
+name = ["net_*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+# scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every port, every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# throughput and latency, from the testbench's FIGURE lines
+[[goal]]
+figure = "bench_mac_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_mem_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_dma_bytes_per_cycle"
+min = 16.0
+
+[[goal]]
+figure = "bench_load_to_use_cycles"
+max = 6
+
+[[goal]]
+figure = "bench_row_hop_cycles"
+min = 1
+max = 1
+
+[[goal]]
+figure = "bench_col_hop_cycles"
+min = 1
+max = 1
+
+[[goal]]
+figure = "bench_return_hop_cycles"
+min = 1
+max = 1
