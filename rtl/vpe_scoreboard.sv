@@ -1,0 +1,77 @@
+// =============================================================================
+// vpe_scoreboard.sv : register read-after-write distances for issue
+// =============================================================================
+
+module vpe_scoreboard #(
+  parameter int ENTRIES = 16
+) (
+  input  logic       clk,
+  input  logic       core_run,
+
+  // bundle in D
+  input  logic [4:0] read_a,
+  input  logic [4:0] read_b,
+  input  logic [4:0] read_c,
+  input  logic [4:0] read_v,
+  output logic       busy_a,
+  output logic       busy_b,
+  output logic       busy_c,
+  output logic       busy_v,
+
+  // writes of the issuing bundle
+  input  logic       issue,
+  input  logic       arith_write,
+  input  logic [4:0] arith_rd,
+  input  logic       memory_write,
+  input  logic [4:0] memory_rd
+);
+
+  // Bit k of a row is set when a reader issuing k cycles from now would be
+  // too early. Operand rows cover ra, rb and v, addend rows cover rc, whose
+  // arithmetic producers forward inside the lanes from distance 2.
+  logic [3:0] operand_wait [ENTRIES];
+  logic [2:0] addend_wait  [ENTRIES];
+
+  logic [31:0] operand_busy;
+  logic [31:0] addend_busy;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic arith_hit;
+    logic memory_hit;
+    logic [3:0] operand_set;
+    logic [2:0] addend_set;
+
+    assign arith_hit  = issue & arith_write & (arith_rd == 5'(e));
+    assign memory_hit = issue & memory_write & (memory_rd == 5'(e));
+
+    // producer distances: arithmetic 5 and 2, memory 4 and 4
+    assign operand_set = {arith_hit, arith_hit | memory_hit, arith_hit | memory_hit, arith_hit | memory_hit};
+    assign addend_set  = {memory_hit, memory_hit, arith_hit | memory_hit};
+
+    always_ff @(posedge clk) begin
+      if (~core_run) begin
+        operand_wait[e] <= 4'b0000;
+        addend_wait[e]  <= 3'b000;
+      end else begin
+        operand_wait[e] <= {1'b0, operand_wait[e][3:1]} | operand_set;
+        addend_wait[e]  <= {1'b0, addend_wait[e][2:1]} | addend_set;
+      end
+    end
+
+    assign operand_busy[e] = operand_wait[e][0];
+    assign addend_busy[e]  = addend_wait[e][0];
+  end
+
+  // registers above the file are never written
+  for (genvar e = ENTRIES; e < 32; e++) begin : g_absent
+    assign operand_busy[e] = 1'b0;
+    assign addend_busy[e]  = 1'b0;
+  end
+
+  // D checks
+  assign busy_a = operand_busy[read_a];
+  assign busy_b = operand_busy[read_b];
+  assign busy_c = addend_busy[read_c];
+  assign busy_v = operand_busy[read_v];
+
+endmodule
