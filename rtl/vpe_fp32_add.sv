@@ -29,9 +29,16 @@ module vpe_fp32_add
   logic [24:0] upper;
   logic [24:0] upper_plus_one;
 
-  assign low            = {1'b0, small_aligned[2:0]} + {3'b000, subtract};
-  assign upper          = {1'b0, big_significand} + small_aligned[27:3];
-  assign upper_plus_one = {1'b0, big_significand} + small_aligned[27:3] + 25'd1;
+  assign low = {1'b0, small_aligned[2:0]} + {3'b000, subtract};
+
+  vpe_compound_adder #(
+    .WIDTH (25)
+  ) u_upper (
+    .a            ({1'b0, big_significand}),
+    .b            (small_aligned[27:3]),
+    .sum          (upper),
+    .sum_plus_one (upper_plus_one)
+  );
 
   // addition, one bit of carry at most
   logic        add_increment;
@@ -85,16 +92,37 @@ module vpe_fp32_add
   // far result, ties to even by clearing the last bit
   logic [22:0] far_fraction;
   logic        far_tie;
-  logic [9:0]  far_exponent;
 
   assign far_fraction = subtract ? sub_fraction : add_fraction;
   assign far_tie      = subtract ? sub_tie : add_tie;
 
+  // The exponent candidates and their range checks are formed beside the
+  // adder, so only the late mode bits select among them.
+  logic [7:0] exponent_up;
+  logic [7:0] exponent_down;
+  logic       exponent_top;
+  logic       exponent_zero;
+  logic       exponent_low;
+
+  assign exponent_up   = big_exponent + 8'd1;
+  assign exponent_down = big_exponent - 8'd1;
+  assign exponent_top  = big_exponent[7:1] == 7'h7F;
+  assign exponent_zero = big_exponent == 8'h00;
+  assign exponent_low  = big_exponent[7:1] == 7'h00;
+
+  logic [7:0] far_exponent;
+  logic       far_overflow;
+  logic       far_underflow;
+
   always_comb begin
     if (subtract) begin
-      far_exponent = (sub_normal | left_to_one) ? {2'b00, big_exponent} : {2'b00, big_exponent} - 10'd1;
+      far_exponent  = (sub_normal | left_to_one) ? big_exponent : exponent_down;
+      far_overflow  = 1'b0;
+      far_underflow = !sub_normal & !left_to_one & exponent_low;
     end else begin
-      far_exponent = add_carry ? {2'b00, big_exponent} + 10'd1 : {2'b00, big_exponent};
+      far_exponent  = add_carry ? exponent_up : big_exponent;
+      far_overflow  = add_carry & exponent_top;
+      far_underflow = !add_carry & exponent_zero;
     end
   end
 
@@ -103,46 +131,47 @@ module vpe_fp32_add
   // ===========================================================================
 
   // Exponents within one and a difference below 1 need no rounding, because
-  // the 25-bit difference loses at least one leading zero. A zero difference
-  // gives a count of 31 that the zero check overrides.
+  // the 25-bit difference loses at least one leading zero.
   logic        near_used;
   logic [4:0]  leading_zeros;
   logic [22:0] near_fraction;
   logic        near_zero;
-  logic [9:0]  near_exponent;
+  logic [7:0]  near_exponent;
+  logic        near_underflow;
 
   assign near_used = near_candidate & !near_difference[24];
-  assign near_zero = near_difference[23:0] == 24'h000000;
-
   vpe_leading_zero_shift u_near_shift (
     .value    (near_difference[23:0]),
+    .zero     (near_zero),
     .count    (leading_zeros),
     .fraction (near_fraction)
   );
 
-  assign near_exponent = {2'b00, big_exponent} - 10'd1 - {5'd0, leading_zeros};
+  assign near_exponent  = exponent_down - {3'b000, leading_zeros};
+  assign near_underflow = (exponent_down[7:5] == 3'b000) & (leading_zeros >= exponent_down[4:0]);
 
   // ===========================================================================
   // Result
   // ===========================================================================
 
   logic [22:0] fraction;
-  logic [9:0]  exponent;
+  logic [7:0]  exponent;
   logic        overflow;
   logic        underflow;
 
   always_comb begin
     if (near_used) begin
-      fraction    = near_fraction;
-      exponent    = near_exponent;
+      fraction  = near_fraction;
+      exponent  = near_exponent;
+      overflow  = 1'b0;
+      underflow = near_zero | near_underflow;
     end else begin
-      fraction    = {far_fraction[22:1], far_fraction[0] & !far_tie};
-      exponent    = far_exponent;
+      fraction  = {far_fraction[22:1], far_fraction[0] & !far_tie};
+      exponent  = far_exponent;
+      overflow  = far_overflow;
+      underflow = far_underflow;
     end
   end
-
-  assign overflow  = !exponent[9] & (exponent[8:0] >= 9'd255);
-  assign underflow = exponent[9] | (exponent == 10'd0);
 
   // An exact zero from a subtraction is +0, and a flushed result keeps its sign.
   always_comb begin
@@ -150,14 +179,12 @@ module vpe_fp32_add
       result = FP32_QNAN;
     end else if (sum_inf) begin
       result = {inf_sign, 8'hFF, 23'h000000};
-    end else if (near_used & near_zero) begin
-      result = 32'h0000_0000;
     end else if (overflow) begin
       result = {sum_sign, 8'hFF, 23'h000000};
     end else if (underflow) begin
-      result = {sum_sign, 31'h0000_0000};
+      result = {sum_sign & !(near_used & near_zero), 31'h0000_0000};
     end else begin
-      result = {sum_sign, exponent[7:0], fraction};
+      result = {sum_sign, exponent, fraction};
     end
   end
 
