@@ -1,0 +1,81 @@
+=====================================
+vpe_tile design review of the plan
+=====================================
+
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and the checks that cover them
+.. ===========================================================================
+
+1 Scope
+=======
+
+The plan was reviewed twice before design work by reviewers with no part in
+it, who had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Each finding below gives the failing
+case, its severity, the fix now in the specification and the testbench run,
+model or flow run that covers it. Testbench runs are named by their plusargs.
+
+2 First review
+==============
+
+The first review looked at ordinary operation, limits and mode changes, and
+budgets. Its findings are listed below.
+
+==== ========================================= ======== ============================================ ==========================================
+id   failing case                              severity fix                                          covered by
+==== ========================================= ======== ============================================ ==========================================
+O1   all-gather on a row: 3 of 7 first-lap     high     lossless rings, ``got`` mask, blocking and   +test=ring, ring message model
+     words meet a full FIFO and are dropped             re-send in the same slot
+O2   a put's last beat not yet in the target's high     FENCE after the last WRITE, put complete on  +test=dma, DMA completion model
+     banks when the reader passes the barrier           FENCE_ACK, get beat counted when written
+O3   ring hop took two registers, hop of 2     high     the outgoing register is the only forward    FIGURE row_hop_cycles and col_hop_cycles,
+                                                        register, the input feeds the tap directly   ring input paths in placed timing
+O4   sends ran at half rate behind a 2-entry   medium   4-entry send buffers                         +test=ring (16 back-to-back sends)
+     send buffer
+O5   bank output register made the load        medium   no bank output register, crossbar in X       FIGURE load_to_use_cycles, X paths in
+     latency 5                                                                                       placed timing
+L1   a reset tile removed tile 0's words       high     ``hops`` counts down from 7, no source       +test=ring (reset with words in flight)
+     (configured index cleared by reset)                index or reset state needed
+L2   a release while the next bundle waited    high     release clears ``barrier_arrive``, which     +test=barrier
+     was lost and the barrier hung                      holds it until the next bundle issues
+L3   late replies after a reset completed a    high     REPLY tags with slot and epoch, unmatched    +test=dma (reset with a get in flight)
+     new transfer in the same slot                      replies dropped with an error flag
+L4   a streaming sender starved the next tile  high     reservation after 8 cycles of waiting        +test=ring (streaming neighbour)
+L5   ready stayed high for one cycle into      medium   ready flops cleared by the first reset       +test=reset
+     reset and a transfer was lost                      register
+B1   one-cycle FP32 accumulate did not fit     high     two-stage add, accumulation issues two       +test=workload (FIGURE mac_per_cycle),
+     (36 gate levels, 266 ps short)                     cycles after its producer                    E3 and E4 in placed timing
+B2   IR drop over the macro rows about 3.7%    high     bumps fed as pad footprints, denser M7 to    sign-off ir check
+                                                        M9 over the macro rows
+B3   port times did not add up across an       medium   output delay of period less uncertainty      sign-off sdc and slack checks
+     abutment (1,442 ps against 1,141 ps)               less the neighbour's input budget
+B4   cell estimate without tree, hold and      medium   estimate with allowance, sizing on the       cell counts in the runs table
+     repair cells                                       placed count
+B5   SRAM hold under-planned, two buffers on   medium   SRAM clock pins set at least 30 ps ahead     hold at the macro pins at FF
+     each of 1,184 macro inputs                         of the bank registers at FF
+==== ========================================= ======== ============================================ ==========================================
+
+3 Second review
+===============
+
+The second review worked cases across the cluster, the ring protocol, DMA
+completion, the network and the barrier. Every case held for the plan, and
+each fix below is in the specification.
+
+==== ========================================= ======== ============================================ ==========================================
+id   failing case                              severity fix                                          covered by
+==== ========================================= ======== ============================================ ==========================================
+S1   a row's ring cannot close: 1.56 mm of     high     a registered return path through every tile  +test=ring (lap of 16 through the return
+     wire in 0 ps, no route above M7                    with its own ports, lap of 16 slots          ports), return-path ports in placed timing
+S2   a sender's words arrive W1, W3, W2 after  high     refused word remembered by slot, no new      ring message model with three words a
+     refusals, with no error                            injection while an own word is on a second   sender, +test=ring (refusal case)
+                                                        lap
+S3   DMAWAIT releases while an older get from  high     in-order retirement, a transfer counts as    +test=dma (slow and fast source),
+     a slow source is still being filled                incomplete until all older ones complete     DMA completion model
+S4   two tiles writing to each other deadlock  high     response class with its own ready in both    +test=network (stuck request class),
+     on FENCE and FENCE_ACK                             directions, responses never wait             DMA completion model
+S5   replies from before a reset accepted by a high     GENERATION written after reset, carried in   +test=dma (reset, new generation),
+     new transfer in slot 0                             every reply tag, DMAQ held until written     DMA completion model
+S6   back-to-back barriers give no visible     medium   BARRIER issues only with ``barrier_arrive``  +test=barrier (back-to-back barriers)
+     second arrival                                     low, so it is low for at least one cycle
+==== ========================================= ======== ============================================ ==========================================
