@@ -140,6 +140,7 @@ module vpe_fp32_add
   logic        near_underflow;
 
   assign near_used = near_candidate & !near_difference[24];
+
   vpe_leading_zero_shift u_near_shift (
     .value    (near_difference[23:0]),
     .zero     (near_zero),

@@ -60,7 +60,8 @@ module vpe_fp32_align (
   assign product_one_above    = product_minus_addend == 9'd1;
   assign addend_one_above     = addend_minus_product == 9'd1;
 
-  // swap on the exponent alone
+  // A subtraction with equal exponents always takes the near path, so the
+  // far path can swap on the exponent alone.
   logic [7:0]  distance;
   logic [4:0]  shift;
   logic [23:0] small_significand;
