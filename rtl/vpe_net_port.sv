@@ -10,7 +10,10 @@ module vpe_net_port (
   // router to tile
   input  logic         net_in_valid,
   input  logic [2:0]   net_in_kind,
+  // The node bits are not checked and bits 3:0 are ignored.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  net_in_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] net_in_data,
   output logic         net_in_ready,
   output logic         net_in_rsp_ready,
@@ -44,7 +47,6 @@ module vpe_net_port (
 
   // outgoing responses
   input  logic         response_reserve,
-  output logic         response_space,
   input  logic         response_push,
   input  logic [162:0] response_flit,
 
@@ -78,13 +80,6 @@ module vpe_net_port (
   logic         request_pop;
   logic         response_pop;
 
-  // Node bits and byte offset bits of the address are not kept.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] in_addr;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign in_addr = net_in_addr;
-
   vpe_net_input #(
     .WIDTH (147)
   ) u_request_input (
@@ -92,7 +87,7 @@ module vpe_net_port (
     .core_run   (core_run),
     .port_run   (port_run),
     .in_valid   (net_in_valid & ~in_response),
-    .in_data    ({net_in_kind, in_addr[19:4], net_in_data}),
+    .in_data    ({net_in_kind, net_in_addr[19:4], net_in_data}),
     .in_ready   (net_in_ready),
     .head_valid (request_head_valid),
     .head_data  (request_head),
@@ -106,7 +101,7 @@ module vpe_net_port (
     .core_run   (core_run),
     .port_run   (port_run),
     .in_valid   (net_in_valid & in_response),
-    .in_data    ({net_in_kind == vpe_pkg::KIND_FENCE_ACK, in_addr[19:1], net_in_data}),
+    .in_data    ({net_in_kind == vpe_pkg::KIND_FENCE_ACK, net_in_addr[19:1], net_in_data}),
     .in_ready   (net_in_rsp_ready),
     .head_valid (response_valid),
     .head_data  ({response_ack, response_tag, response_data}),
@@ -132,6 +127,7 @@ module vpe_net_port (
 
   assign {head_kind, head_word, head_data} = request_head;
 
+  logic response_space;
   logic is_write;
   logic is_read;
   logic is_fence;
