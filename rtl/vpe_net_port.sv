@@ -223,6 +223,8 @@ module vpe_net_port (
   assign switch_class    = net_out_valid & ~taken & out_response & request_view_valid;
   assign choose_response = response_view_valid & ~switch_class;
 
+  // The kind holds while the output is idle, so it never shows the unknown
+  // contents of an empty queue.
   always_ff @(posedge clk) begin
     if (!core_run) begin
       net_out_valid <= 1'b0;
@@ -231,7 +233,9 @@ module vpe_net_port (
     end else begin
       net_out_valid <= response_view_valid | request_view_valid;
       out_response  <= choose_response;
-      net_out_kind  <= choose_response ? response_view[162:160] : request_view[162:160];
+      if (response_view_valid | request_view_valid) begin
+        net_out_kind <= choose_response ? response_view[162:160] : request_view[162:160];
+      end
     end
   end
 
