@@ -182,6 +182,9 @@ module vpe_issue
   logic busy_b;
   logic busy_c;
   logic busy_v;
+  logic r_v_write;
+
+  assign r_v_write = (memory_load | memory_recv_row | memory_recv_col) & memory_v_write;
 
   vpe_scoreboard #(
     .ENTRIES (ENTRIES)
@@ -196,55 +199,70 @@ module vpe_issue
     .busy_b       (busy_b),
     .busy_c       (busy_c),
     .busy_v       (busy_v),
-    .issue        (issue),
-    .arith_write  (decode_arith_write),
-    .arith_rd     (decode_rd),
-    .memory_write (decode_v_write),
-    .memory_rd    (decode_v)
+    .arith_write  (arith_write),
+    .arith_rd     (arith_rd),
+    .memory_write (r_v_write),
+    .memory_rd    (memory_v)
   );
 
   // ===========================================================================
   // Resource counters
   // ===========================================================================
 
+  // The counters take the bundle in R one cycle after its issue, and the D
+  // checks add it back, so the issue enable drives none of them.
+
   // send buffer credits
   logic [2:0] row_send_credits;
   logic [2:0] col_send_credits;
+  logic       row_send_full;
+  logic       col_send_full;
 
   always_ff @(posedge clk) begin
     if (~core_run) begin
       row_send_credits <= 3'd4;
       col_send_credits <= 3'd4;
     end else begin
-      row_send_credits <= row_send_credits + 3'(row_send_taken) - 3'(issue & is_send_row);
-      col_send_credits <= col_send_credits + 3'(col_send_taken) - 3'(issue & is_send_col);
+      row_send_credits <= row_send_credits + 3'(row_send_taken) - 3'(memory_send_row);
+      col_send_credits <= col_send_credits + 3'(col_send_taken) - 3'(memory_send_col);
     end
   end
+
+  assign row_send_full = row_send_credits <= 3'(memory_send_row);
+  assign col_send_full = col_send_credits <= 3'(memory_send_col);
 
   // unclaimed receive words
   logic [2:0] row_recv_words;
   logic [2:0] col_recv_words;
+  logic       row_recv_empty;
+  logic       col_recv_empty;
 
   always_ff @(posedge clk) begin
     if (~core_run) begin
       row_recv_words <= 3'd0;
       col_recv_words <= 3'd0;
     end else begin
-      row_recv_words <= row_recv_words + 3'(row_recv_arrive) - 3'(issue & is_recv_row);
-      col_recv_words <= col_recv_words + 3'(col_recv_arrive) - 3'(issue & is_recv_col);
+      row_recv_words <= row_recv_words + 3'(row_recv_arrive) - 3'(memory_recv_row);
+      col_recv_words <= col_recv_words + 3'(col_recv_arrive) - 3'(memory_recv_col);
     end
   end
 
+  assign row_recv_empty = row_recv_words <= 3'(memory_recv_row);
+  assign col_recv_empty = col_recv_words <= 3'(memory_recv_col);
+
   // incomplete transfers
   logic [3:0] dma_pending;
+  logic [3:0] dma_incomplete;
 
   always_ff @(posedge clk) begin
     if (~core_run) begin
       dma_pending <= 4'd0;
     end else begin
-      dma_pending <= dma_pending + 4'(issue & is_dmaq) - 4'(dma_retire);
+      dma_pending <= dma_pending + 4'(memory_dmaq) - 4'(dma_retire);
     end
   end
+
+  assign dma_incomplete = dma_pending + 4'(memory_dmaq);
 
   // ===========================================================================
   // Issue enable
@@ -261,19 +279,20 @@ module vpe_issue
                 | (reads_c & busy_c)
                 | (reads_v & busy_v);
 
-  assign resource_wait = (is_send_row & (row_send_credits == 3'd0))
-                       | (is_send_col & (col_send_credits == 3'd0))
-                       | (is_recv_row & (row_recv_words == 3'd0))
-                       | (is_recv_col & (col_recv_words == 3'd0))
-                       | (is_dmaq & (dma_pending[3] | ~generation_valid))
-                       | (is_dmawait & (dma_pending > {1'b0, decode_imm[2:0]}));
+  assign resource_wait = (is_send_row & row_send_full)
+                       | (is_send_col & col_send_full)
+                       | (is_recv_row & row_recv_empty)
+                       | (is_recv_col & col_recv_empty)
+                       | (is_dmaq & (dma_incomplete[3] | ~generation_valid))
+                       | (is_dmawait & (dma_incomplete > {1'b0, decode_imm[2:0]}));
 
   assign issue_ok         = core_run & head_valid & ~hazard & ~resource_wait & ~dma_bubble;
   assign issue_free       = issue_ok & ~barrier_arrive;
   assign issue_on_release = issue_ok & ~is_barrier;
 
   // The release arrives late in the cycle, so it meets the precomputed
-  // conditions in one gate.
+  // conditions in one gate. A BARRIER never issues on a release, which
+  // keeps the low cycle of barrier_arrive between two arrivals.
   assign issue = issue_free | (issue_on_release & barrier_release);
 
   // ===========================================================================
@@ -284,7 +303,7 @@ module vpe_issue
     if (~core_run) begin
       barrier_arrive <= 1'b0;
     end else begin
-      barrier_arrive <= (barrier_arrive & ~barrier_release) | (issue & is_barrier);
+      barrier_arrive <= (barrier_arrive & ~barrier_release) | (issue_free & is_barrier);
     end
   end
 

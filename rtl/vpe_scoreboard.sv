@@ -18,48 +18,52 @@ module vpe_scoreboard #(
   output logic       busy_c,
   output logic       busy_v,
 
-  // writes of the issuing bundle
-  input  logic       issue,
+  // writes of the bundle in R
   input  logic       arith_write,
   input  logic [4:0] arith_rd,
   input  logic       memory_write,
   input  logic [4:0] memory_rd
 );
 
-  // Bit k of a row is set when a reader issuing k cycles from now would be
-  // too early. Operand rows cover ra, rb and v, addend rows cover rc, whose
-  // arithmetic producers forward inside the lanes from distance 2.
-  logic [3:0] operand_wait [ENTRIES];
-  logic [2:0] addend_wait  [ENTRIES];
+  // The bundle in R blocks every read of its destinations, and enters the
+  // wait rows one cycle later. The issue enable therefore never reaches the
+  // scoreboard. Bit k of a row is set when a reader issuing k cycles from
+  // now would be too early. Operand rows cover ra, rb and v. Addend rows
+  // cover rc, whose arithmetic producers forward inside the lanes from
+  // distance 2 on.
+  logic [2:0] operand_wait [ENTRIES];
+  logic [1:0] addend_wait  [ENTRIES];
 
   logic [31:0] operand_busy;
   logic [31:0] addend_busy;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic arith_hit;
-    logic memory_hit;
-    logic [3:0] operand_set;
-    logic [2:0] addend_set;
+    logic       arith_hit;
+    logic       memory_hit;
+    logic       any_hit;
+    logic [2:0] operand_next;
+    logic [1:0] addend_next;
 
-    assign arith_hit  = issue & arith_write & (arith_rd == 5'(e));
-    assign memory_hit = issue & memory_write & (memory_rd == 5'(e));
+    assign arith_hit  = arith_write & (arith_rd == 5'(e));
+    assign memory_hit = memory_write & (memory_rd == 5'(e));
+    assign any_hit    = arith_hit | memory_hit;
 
     // producer distances: arithmetic 5 and 2, memory 4 and 4
-    assign operand_set = {arith_hit, arith_hit | memory_hit, arith_hit | memory_hit, arith_hit | memory_hit};
-    assign addend_set  = {memory_hit, memory_hit, arith_hit | memory_hit};
+    assign operand_next = {arith_hit, operand_wait[e][2:1] | {2{any_hit}}};
+    assign addend_next  = {memory_hit, addend_wait[e][1] | memory_hit};
 
     always_ff @(posedge clk) begin
       if (~core_run) begin
-        operand_wait[e] <= 4'b0000;
-        addend_wait[e]  <= 3'b000;
+        operand_wait[e] <= 3'b000;
+        addend_wait[e]  <= 2'b00;
       end else begin
-        operand_wait[e] <= {1'b0, operand_wait[e][3:1]} | operand_set;
-        addend_wait[e]  <= {1'b0, addend_wait[e][2:1]} | addend_set;
+        operand_wait[e] <= operand_next;
+        addend_wait[e]  <= addend_next;
       end
     end
 
-    assign operand_busy[e] = operand_wait[e][0];
-    assign addend_busy[e]  = addend_wait[e][0];
+    assign operand_busy[e] = operand_wait[e][0] | any_hit;
+    assign addend_busy[e]  = addend_wait[e][0] | any_hit;
   end
 
   // registers above the file are never written

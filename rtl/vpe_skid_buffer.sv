@@ -30,7 +30,7 @@ module vpe_skid_buffer #(
   always_comb begin
     if (pop) begin
       head_valid_next   = second_valid | accept;
-      second_valid_next = second_valid & accept;
+      second_valid_next = 1'b0;
     end else begin
       head_valid_next   = head_valid | accept;
       second_valid_next = second_valid | (head_valid & accept);
@@ -57,9 +57,11 @@ module vpe_skid_buffer #(
     head_data <= pop ? head_refill : head_hold;
   end
 
-  // second entry
+  // The link never offers a bundle while the second entry is full, because
+  // in_ready is low then. So that entry loads whenever it is empty, and the
+  // pop does not reach its enables.
   always_ff @(posedge clk) begin
-    if (~second_valid | pop) begin
+    if (~second_valid) begin
       second_data <= in_data;
     end
   end
