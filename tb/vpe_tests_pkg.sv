@@ -1,0 +1,1510 @@
+// =============================================================================
+// vpe_tests_pkg.sv : runs of the tile testbench
+// =============================================================================
+
+package vpe_tests_pkg;
+
+  import vpe_tb_util_pkg::*;
+  import vpe_ref_arith_pkg::*;
+  import vpe_ring_pkg::*;
+  import vpe_ref_pkg::*;
+  import vpe_env_pkg::*;
+  import vpe_bench_pkg::*;
+
+  localparam int WINDOW = 2048;
+
+  class tests extends bench;
+
+    function new(virtual vpe_tile_if bus);
+      super.new(bus);
+    endfunction
+
+
+    // ===========================================================================
+    // stimulus helpers
+    // ===========================================================================
+
+    function logic [63:0] memory_only(logic [4:0] op, int v, int a, int imm);
+        return bundle(arith(A_NOP, 0, 0, 0, 0), mem(op, v, a, imm));
+    endfunction
+
+    function logic [63:0] arith_only(logic [4:0] op, int rd, int ra, int rb, int rc);
+        return bundle(arith(op, rd, ra, rb, rc), mem(M_NOP, 0, 0, 0));
+    endfunction
+
+    // FP32 lane of a chosen class
+    function logic [31:0] lane_value(int kind);
+        logic [63:0] bits;
+      logic [31:0] value;
+      bits  = random.next();
+      value = bits[31:0];
+      case (kind)
+        0: value[30:23] = 8'd120 + 8'(bits[35:32]);
+        1: value[30:23] = 8'd0;
+        2: value[30:23] = 8'hFF;
+        3: value[30:23] = 8'd1 + 8'(bits[34:33]);
+        4: value[30:23] = 8'd254 - 8'(bits[34:33]);
+        5: begin
+          value[30:23] = 8'd110 + 8'(bits[38:34]);
+          value[15:0]  = 16'd0;
+        end
+        6: begin
+          value[30:23] = 8'd60 + 8'(bits[38:33]);
+          value[22:20] = 3'd0;
+        end
+        7: value[30:23] = 8'd127 + 8'(bits[35:33]) - 8'd4;
+        default: ;
+      endcase
+      return value;
+    endfunction
+
+    function logic [127:0] vector_value(int kind);
+        logic [127:0] value;
+      for (int lane = 0; lane < 4; lane++) begin
+        value[32*lane +: 32] = lane_value((kind < 0) ? random.below(10) : kind);
+      end
+      return value;
+    endfunction
+
+    function void run_ring_programs(ring_model ring, int count, int delay);
+        for (int j = 0; j < TILES; j++) begin
+        if (j != ring.dut) begin
+          for (int i = 0; i < count; i++) begin
+            ring.tiles[j].send(vector_value(0), delay);
+          end
+        end
+      end
+    endfunction
+
+    task rings_quiet(string what, int limit = 6000);
+        wait_start = cycle;
+        while (!(row.quiet() && column.quiet()) && waiting(limit, what)) begin
+          tick();
+        end
+      row.check_complete();
+      column.check_complete();
+    endtask
+
+    // figure lines
+    function void figure(string name, real value);
+        $display("FIGURE %s %0.3f", name, value);
+    endfunction
+
+    // ===========================================================================
+    // workload: FMA, memory slot and DMA every cycle
+    // ===========================================================================
+
+    task test_workload();
+      int           pool[$];
+      int           store_words[$];
+      int           last_write[16];
+      int           row_sender;
+      int           column_sender;
+      int           start_release;
+      int           end_issue;
+      int           cycles;
+      int           dma_beats;
+      int           load_register;
+      int           descriptor_count;
+      int           store_count;
+      int           arrivals;
+
+      max_cycles = 9000;
+      configure(2'b11);
+
+      // local store: operands and descriptors in banks 0 to 3, DMA in banks 4 to 7
+      for (int w = 0; w < 256; w++) begin
+        if (!w[2] && !w[5]) begin
+          pool.push_back(w);
+        end
+      end
+      for (int w = 1024; w < 2048; w++) begin
+        if (!w[2] && !w[5]) begin
+          store_words.push_back(w);
+        end
+      end
+      for (int i = 0; i < 56; i++) begin
+        store_write(pool[i], vector_value(0));
+      end
+      for (int d = 0; d < 8; d++) begin
+        store_write(pool[56 + d],
+                    descriptor({FAR_NODE, 20'h10000 + 20'(d * 32'h800)}, 16'h40 + 16'(128 * (d % 4)),
+                               4, 32, 1024, 64, 1'b0));
+      end
+      network_drain("workload operands");
+      network.default_latency = 8;
+
+      // preamble: bases, operands, zero accumulators, three transfers queued
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_SETA, 0, 1, 0));
+      for (int r = 2; r <= 9; r++) begin
+        core.push(memory_only(M_LD, r, 0, pool[r]));
+        last_write[r] = -100;
+      end
+      core.push(arith_only(A_MUL, 0, 31, 31, 0));
+      core.push(arith_only(A_MUL, 1, 31, 31, 0));
+      for (int d = 0; d < 3; d++) begin
+        core.push(memory_only(M_LD, 10, 0, pool[56 + d]));
+        core.push(memory_only(M_DMAQ, 10, 0, 0));
+      end
+      core.push(memory_only(M_LD, 10, 0, pool[56 + 3]));
+      last_write[10] = -100;
+      descriptor_count = 4;
+
+      // neighbours fill both receive FIFOs before the window
+      row_sender    = (row.dut + 3) % TILES;
+      column_sender = (column.dut + 5) % TILES;
+      for (int i = 0; i < 4; i++) begin
+        row.tiles[row_sender].send(vector_value(0));
+        column.tiles[column_sender].send(vector_value(0));
+      end
+      wait_start = cycle;
+      while (!((row.dut_captures >= 4) && (column.dut_captures >= 4)) && waiting(400, "receive FIFOs filled")) begin
+        tick();
+      end
+
+      // start barrier, window, end barrier
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      load_register = 2;
+      store_count   = 0;
+      for (int i = 0; i < WINDOW; i++) begin
+        int          accumulator;
+        int          a_register;
+        int          b_register;
+        int          v_register;
+        logic [31:0] mem_slot;
+        int          eligible[$];
+
+        for (int r = 2; r <= 9; r++) begin
+          if (i - last_write[r] >= 4) begin
+            eligible.push_back(r);
+          end
+        end
+        accumulator = i % 2;
+        a_register  = eligible[random.below(eligible.size())];
+        b_register  = eligible[random.below(eligible.size())];
+        v_register  = eligible[random.below(eligible.size())];
+
+        case (i % 8)
+          0: begin
+            if (i % 128 == 0) begin
+              mem_slot = mem(M_DMAQ, 10, 0, 0);
+            end else begin
+              mem_slot = mem(M_LD, load_register, 0, pool[random.below(56)]);
+              last_write[load_register] = i;
+              load_register = (load_register == 7) ? 2 : load_register + 1;
+            end
+          end
+          1: mem_slot = mem(M_SENDR, v_register, 0, 0);
+          3: begin
+            mem_slot      = mem(M_RECVR, 8, 0, 0);
+            last_write[8] = i;
+          end
+          4: begin
+            if (i % 128 == 124) begin
+              mem_slot       = mem(M_LD, 10, 0, pool[56 + descriptor_count % 8]);
+              last_write[10] = i;
+              descriptor_count++;
+            end else begin
+              mem_slot = mem(M_LD, load_register, 0, pool[random.below(56)]);
+              last_write[load_register] = i;
+              load_register = (load_register == 7) ? 2 : load_register + 1;
+            end
+          end
+          5: mem_slot = mem(M_SENDC, v_register, 0, 0);
+          6: begin
+            mem_slot = mem(M_ST, v_register, 1, store_words[store_count % store_words.size()]);
+            store_count++;
+          end
+          7: begin
+            mem_slot      = mem(M_RECVC, 9, 0, 0);
+            last_write[9] = i;
+          end
+          default: begin
+            mem_slot = mem(M_LD, load_register, 0, pool[random.below(56)]);
+            last_write[load_register] = i;
+            load_register = (load_register == 7) ? 2 : load_register + 1;
+          end
+        endcase
+        core.push(bundle(arith(A_FMA, accumulator, a_register, b_register, accumulator), mem_slot));
+      end
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(2000, "workload start barrier")) begin
+        tick();
+      end
+      tick(4);
+      start_release = cycle + 1;
+      barrier.manual.push_back(start_release);
+      for (int i = 0; i < WINDOW / 8; i++) begin
+        row.tiles[row_sender].send(vector_value(0), (i == 0) ? 0 : 8);
+        column.tiles[column_sender].send(vector_value(0), (i == 0) ? 0 : 8);
+      end
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals + 1) && waiting(3 * WINDOW, "workload end barrier")) begin
+        tick();
+      end
+      end_issue = last_rise - 1;
+      barrier.automatic_release = 1'b1;
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+
+      // figures over the window
+      cycles    = end_issue - start_release;
+      dma_beats = 0;
+      foreach (model.reply_cycle[i]) begin
+        if ((model.reply_cycle[i] >= start_release) && (model.reply_cycle[i] < end_issue)) begin
+          dma_beats++;
+        end
+      end
+      bench_log::note($sformatf("workload window: %0d bundles issued in %0d cycles, %0d DMA beats",
+                                WINDOW, cycles, dma_beats));
+      figure("mac_per_cycle", real'(WINDOW) / real'(cycles));
+      figure("mem_per_cycle", real'(WINDOW) / real'(cycles));
+      figure("dma_bytes_per_cycle", 16.0 * real'(dma_beats) / real'(cycles));
+
+      // results: accumulators, stored words and the DMA buffers
+      core.push(memory_only(M_ST, 0, 1, 2040));
+      core.push(memory_only(M_ST, 1, 1, 2041));
+      dma_drain("workload transfers");
+      for (int d = 0; d < 4; d++) begin
+        store_write(pool[56 + d],
+                    descriptor({FAR_NODE, 20'h40000 + 20'(d * 32'h800)}, 16'h40 + 16'(128 * d),
+                               4, 32, 1024, 64, 1'b1));
+      end
+      network_drain("workload descriptors for the put");
+      for (int d = 0; d < 4; d++) begin
+        core.push(memory_only(M_LD, 10, 0, pool[56 + d]));
+        core.push(memory_only(M_DMAQ, 10, 0, 0));
+      end
+      check_words(2040, 2, "accumulators");
+      for (int i = 0; i < store_words.size(); i++) begin
+        store_read(store_words[i]);
+      end
+      network_drain("stored words");
+      dma_drain("workload put");
+      rings_quiet("workload rings");
+      check_errors("workload errors");
+    endtask
+
+    // ===========================================================================
+    // instruction set: arithmetic, memory slot, hazards, issue distances
+    // ===========================================================================
+
+    task test_isa();
+        int distance;
+      max_cycles = 12000;
+      configure(2'b11);
+
+      // operand pool, words 0 to 255, and the top word for the wrap
+      for (int w = 0; w < 256; w++) begin
+        store_write(w, vector_value(-1));
+      end
+      store_write(2047, vector_value(0));
+      network_drain("operand pool");
+
+      // issue distances of the interface document, measured with barriers
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      load_vectors(0, 12, 0);
+      synchronize("operands loaded");
+      expect_distance("load to FMA ra", memory_only(M_LD, 1, 0, 3), arith_only(A_FMA, 2, 1, 3, 4), 4);
+      figure("load_to_use_cycles", real'(distance_seen));
+      expect_distance("load to FMA rb", memory_only(M_LD, 1, 0, 4), arith_only(A_FMA, 2, 3, 1, 4), 4);
+      expect_distance("load to FMA rc", memory_only(M_LD, 1, 0, 5), arith_only(A_FMA, 2, 3, 4, 1), 4);
+      expect_distance("load to ADD rc", memory_only(M_LDP, 1, 0, 0), arith_only(A_ADD, 2, 3, 0, 1), 4);
+      expect_distance("FMA to FMA ra", arith_only(A_FMA, 1, 2, 3, 4), arith_only(A_FMA, 5, 1, 3, 4), 5);
+      expect_distance("MUL to FMA rb", arith_only(A_MUL, 1, 2, 3, 0), arith_only(A_FMA, 5, 3, 1, 4), 5);
+      expect_distance("FMA to FMA rc", arith_only(A_FMA, 1, 2, 3, 1), arith_only(A_FMA, 1, 2, 3, 1), 2);
+      expect_distance("ADD to ADD rc", arith_only(A_ADD, 1, 2, 0, 1), arith_only(A_ADD, 1, 2, 0, 1), 2);
+      expect_distance("ADD to ADD ra", arith_only(A_ADD, 1, 2, 0, 3), arith_only(A_ADD, 5, 1, 0, 3), 5);
+      expect_distance("MUL to ST", arith_only(A_MUL, 1, 2, 3, 0), memory_only(M_ST, 1, 0, 300), 5);
+      expect_distance("load to ST", memory_only(M_LD, 1, 0, 6), memory_only(M_ST, 1, 0, 301), 4);
+      expect_distance("FMA to SENDR", arith_only(A_FMA, 1, 2, 3, 4), memory_only(M_SENDR, 1, 0, 0), 5);
+      expect_distance("load to SENDC", memory_only(M_LD, 1, 0, 7), memory_only(M_SENDC, 1, 0, 0), 4);
+      expect_distance("no dependency", arith_only(A_FMA, 1, 2, 3, 4), arith_only(A_FMA, 5, 2, 3, 4), 1);
+      expect_distance("result only overwritten", memory_only(M_LD, 1, 0, 8), arith_only(A_MUL, 1, 2, 3, 0), 1);
+      expect_distance("register above the file", arith_only(A_FMA, 30, 2, 3, 4),
+                      arith_only(A_FMA, 5, 30, 30, 30), 1);
+      expect_distance("load kept at distance 4", memory_only(M_LD, 1, 0, 9), arith_only(A_FMA, 2, 1, 3, 4), 4, 3);
+      expect_distance("FMA kept at distance 5", arith_only(A_FMA, 1, 2, 3, 4), arith_only(A_FMA, 5, 1, 3, 4), 5, 4);
+      expect_distance("address register after SETA", memory_only(M_SETA, 0, 3, 16 * 40),
+                      memory_only(M_LD, 6, 3, 1), 1);
+
+      // receive to send, with a word waiting in the FIFO
+      row.tiles[(row.dut + 1) % TILES].send(vector_value(0));
+      row.tiles[(row.dut + 2) % TILES].send(vector_value(0));
+      wait_start = cycle;
+      while (!(row.dut_captures >= 2) && waiting(200, "words for the receive probe")) begin
+        tick();
+      end
+      expect_distance("RECVR to SENDR", memory_only(M_RECVR, 1, 0, 0), memory_only(M_SENDR, 1, 0, 0), 4);
+      expect_distance("RECVR to FMA rc", memory_only(M_RECVR, 1, 0, 0), arith_only(A_FMA, 2, 3, 4, 1), 4);
+
+      // store everything that the probes left in the registers
+      store_vectors(0, 12, 320);
+      synchronize("probe results stored");
+      check_words(300, 2, "probe stores");
+      check_words(320, 12, "probe registers");
+
+      // random bundles over the pool, with every hazard the scoreboard sees
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_SETA, 0, 1, 0));
+      for (int a = 2; a < 8; a++) begin
+        core.push(memory_only(M_SETA, 0, a, 16 * (64 + 16 * a)));
+      end
+      for (int i = 0; i < 700; i++) begin
+        logic [4:0]  arith_op;
+        logic [4:0]  mem_op;
+        int          registers[4];
+        int          v;
+        int          a;
+        int          imm;
+        int          pick;
+        for (int r = 0; r < 4; r++) begin
+          registers[r] = random.chance(8) ? 24 + random.below(8) : random.below(12);
+        end
+        pick = random.below(100);
+        if (pick < 35) begin
+          arith_op = A_FMA;
+        end else if (pick < 50) begin
+          arith_op = A_MUL;
+        end else if (pick < 65) begin
+          arith_op = A_ADD;
+        end else if (pick < 68) begin
+          arith_op = 5'(4 + random.below(28));
+        end else begin
+          arith_op = A_NOP;
+        end
+        v    = random.chance(15) ? registers[0] : random.below(12);
+        a    = 2 + random.below(6);
+        pick = random.below(100);
+        if (pick < 30) begin
+          mem_op = M_LD;
+          imm    = random.below(256);
+          a      = 0;
+        end else if (pick < 40) begin
+          mem_op = M_LDP;
+          imm    = random.range(-3, 3);
+        end else if (pick < 60) begin
+          mem_op = M_ST;
+          imm    = 64 + random.below(192);
+          a      = 1;
+        end else if (pick < 70) begin
+          mem_op = M_STP;
+          imm    = random.range(-3, 3);
+        end else if (pick < 75) begin
+          mem_op = M_SETA;
+          imm    = 16 * (64 + random.below(192)) + random.below(16);
+        end else if (pick < 77) begin
+          mem_op = 5'(13 + random.below(19));
+          imm    = random.below(65536);
+        end else begin
+          mem_op = M_NOP;
+          imm    = 0;
+        end
+        core.push(bundle(arith(arith_op, registers[0], registers[1], registers[2], registers[3]),
+                         mem(mem_op, v, a, imm)));
+      end
+
+      // both slots write one register: the memory slot wins
+      core.push(bundle(arith(A_FMA, 3, 4, 5, 6), mem(M_LD, 3, 0, 17)));
+      core.push(bundle(arith(A_ADD, 7, 8, 0, 9), mem(M_LDP, 7, 0, 0)));
+
+      // address wrap and cleared low bits
+      core.push(memory_only(M_SETA, 0, 4, 16'h7FF0));
+      core.push(memory_only(M_LDP, 10, 4, 1));
+      core.push(memory_only(M_LD, 11, 4, 2));
+      core.push(memory_only(M_SETA, 0, 5, 16'h810F));
+      core.push(memory_only(M_LD, 9, 5, -2));
+      core.push(memory_only(M_LD, 8, 0, -1));
+      store_vectors(0, 12, 400);
+      synchronize("random bundles");
+      check_words(0, 416, "random bundle results");
+
+      // illegal operations leave only the flag
+      check_errors("illegal operations");
+      clear_errors();
+      check_errors("flags cleared");
+    endtask
+
+    // ===========================================================================
+    // rings: hops, all-gather, back-to-back sends, receive enable
+    // ===========================================================================
+
+    task test_ring();
+        int start_release;
+      int arrivals;
+      max_cycles = 9000;
+      configure(2'b11);
+
+      // hop latency of a marked word, and the return channel
+      row.marker    = {4{32'h5EED_0001}};
+      column.marker = {4{32'h5EED_0002}};
+      row.tiles[(row.dut + 6) % TILES].send(row.marker);
+      column.tiles[(column.dut + 3) % TILES].send(column.marker);
+      rings_quiet("marked words");
+      figure("row_hop_cycles", real'(row.marker_out_cycle - row.marker_in_cycle));
+      figure("col_hop_cycles", real'(column.marker_out_cycle - column.marker_in_cycle));
+      figure("return_hop_cycles", real'(ret_marker_out - ret_marker_in));
+      bench_log::check((row.marker_wrap_out_cycle - row.marker_wrap_in_cycle == 1)
+                       && (column.marker_wrap_out_cycle - column.marker_wrap_in_cycle == 1),
+                       "a word on a ring return path takes one cycle through the tile");
+
+      // all-gather: every tile sends 4 words on each ring and receives 28
+      for (int w = 0; w < 8; w++) begin
+        store_write(w, vector_value(0));
+      end
+      network_drain("all-gather words");
+      load_vectors(0, 8, 0);
+      core.push(memory_only(M_SETA, 0, 1, 16 * 64));
+      core.push(memory_only(M_SETA, 0, 2, 16 * 128));
+      synchronize("all-gather start");
+      for (int j = 0; j < TILES; j++) begin
+        if (j != row.dut) begin
+          row.tiles[j].sink = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            row.tiles[j].send(vector_value(0));
+          end
+          repeat (28) begin
+            row.tiles[j].receive();
+          end
+        end
+        if (j != column.dut) begin
+          column.tiles[j].sink = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            column.tiles[j].send(vector_value(0));
+          end
+          repeat (28) begin
+            column.tiles[j].receive();
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        core.push(memory_only(M_SENDR, i, 0, 0));
+        core.push(memory_only(M_SENDC, 4 + i, 0, 0));
+      end
+      for (int i = 0; i < 28; i++) begin
+        core.push(memory_only(M_RECVR, 8, 0, 0));
+        core.push(memory_only(M_RECVC, 9, 0, 0));
+        core.push(memory_only(M_STP, 8, 1, 1));
+        core.push(memory_only(M_STP, 9, 2, 1));
+      end
+      synchronize("all-gather", 4000);
+      rings_quiet("all-gather");
+      check_words(64, 28, "row all-gather words");
+      check_words(128, 28, "column all-gather words");
+      check_errors("all-gather error flags");
+      for (int j = 0; j < TILES; j++) begin
+        if (j != row.dut) begin
+          row.tiles[j].sink = 1'b1;
+        end
+        if (j != column.dut) begin
+          column.tiles[j].sink = 1'b1;
+        end
+      end
+
+      // 16 sends back to back on an idle ring, one a cycle
+      for (int ring = 0; ring < 2; ring++) begin
+        int first_injection;
+        barrier.automatic_release = 1'b0;
+        arrivals = barrier.arrivals;
+        core.push(memory_only(M_BARRIER, 0, 0, 0));
+        for (int i = 0; i < 16; i++) begin
+          core.push(memory_only((ring == 0) ? M_SENDR : M_SENDC, i % 8, 0, 0));
+        end
+        core.push(memory_only(M_BARRIER, 0, 0, 0));
+        wait_start = cycle;
+        while (!(barrier.arrivals > arrivals) && waiting(500, "back-to-back start")) begin
+          tick();
+        end
+        tick(4);
+        start_release = cycle + 1;
+        first_injection = (ring == 0) ? row.dut_injections : column.dut_injections;
+        barrier.manual.push_back(start_release);
+        wait_start = cycle;
+        while (!(barrier.arrivals > arrivals + 1) && waiting(500, "back-to-back end")) begin
+          tick();
+        end
+        bench_log::check(last_rise - 1 - start_release == 16,
+          $sformatf("16 back-to-back sends issue in %0d cycles, expected 16", last_rise - 1 - start_release));
+        barrier.automatic_release = 1'b1;
+        barrier.manual.push_back(cycle + 1);
+        rings_quiet("back-to-back sends");
+        bench_log::check(((ring == 0) ? row.dut_longest_run : column.dut_longest_run) >= 16,
+          $sformatf("16 back-to-back sends leave the tile in runs of at most %0d cycles",
+                    (ring == 0) ? row.dut_longest_run : column.dut_longest_run));
+      end
+
+      // receive disabled on the row: bits are set and nothing is captured
+      config_write(R_RING_ENABLE, 32'h2);
+      network_drain("row receive disabled");
+      tick(CONFIG_WINDOW + 2);
+      run_ring_programs(row, 2, 0);
+      rings_quiet("disabled row");
+      config_write(R_RING_ENABLE, 32'h1);
+      network_drain("column receive disabled");
+      tick(CONFIG_WINDOW + 2);
+      run_ring_programs(column, 2, 0);
+      rings_quiet("disabled column");
+      config_write(R_RING_ENABLE, 32'h3);
+      network_drain("rings enabled");
+      tick(CONFIG_WINDOW + 2);
+      row.tiles[(row.dut + 4) % TILES].send(vector_value(0));
+      column.tiles[(column.dut + 4) % TILES].send(vector_value(0));
+      for (int i = 0; i < 8; i++) begin
+        core.push(memory_only(M_RECVR, 10, 0, 0));
+        core.push(memory_only(M_STP, 10, 1, 1));
+        if (i < 7) begin
+          row.tiles[(row.dut + 1 + i) % TILES].send(vector_value(0));
+        end
+      end
+      core.push(memory_only(M_RECVC, 11, 0, 0));
+      core.push(memory_only(M_ST, 11, 1, 0));
+      synchronize("receive after enable");
+      rings_quiet("receive after enable");
+      check_words(92, 9, "words after the receive enable");
+      check_errors("ring error flags");
+    endtask
+
+    // ===========================================================================
+    // ring flow control: refusal, reservation, streaming neighbours
+    // ===========================================================================
+
+    task test_ring_flow();
+        int filler;
+      int sender;
+      int refusals;
+      int arrivals;
+      max_cycles = 9000;
+      configure(2'b11);
+      core.push(memory_only(M_SETA, 0, 1, 16 * 64));
+
+      // a full receive FIFO refuses the first of three words from one sender
+      filler = (row.dut + 2) % TILES;
+      sender = (row.dut + 5) % TILES;
+      for (int i = 0; i < 4; i++) begin
+        row.tiles[filler].send(vector_value(0));
+      end
+      wait_start = cycle;
+      while (!(row.dut_captures >= 4) && waiting(300, "receive FIFO full")) begin
+        tick();
+      end
+      tick(4);
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_RECVR, 8, 0, 0));
+      core.push(memory_only(M_RECVR, 9, 0, 0));
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(300, "refusal barrier")) begin
+        tick();
+      end
+      refusals = row.dut_refusals;
+      row.tiles[sender].send(vector_value(0));
+      row.tiles[sender].send(vector_value(0), 10);
+      row.tiles[sender].send(vector_value(0), 2);
+      wait_start = cycle;
+      while (!(row.dut_refusals > refusals) && waiting(300, "first refusal")) begin
+        tick();
+      end
+      barrier.manual.push_back(cycle + 1);
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals + 1) && waiting(300, "receives after the refusal")) begin
+        tick();
+      end
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+      bench_log::check(row.dut_refusals >= refusals + 2,
+        $sformatf("a blocked receiver refuses the later words of the sender (%0d refusals)",
+                  row.dut_refusals - refusals));
+      for (int i = 0; i < 5; i++) begin
+        core.push(memory_only(M_RECVR, 10, 0, 0));
+        core.push(memory_only(M_STP, 10, 1, 1));
+      end
+      core.push(memory_only(M_STP, 8, 1, 1));
+      core.push(memory_only(M_STP, 9, 1, 1));
+      synchronize("refused words received");
+      rings_quiet("refusal");
+      check_words(64, 7, "refused words in order");
+
+      // the tile alternates send and receive behind a streaming neighbour
+      load_vectors(0, 8, 64);
+      synchronize("stream words");
+      sender = (row.dut + 7) % TILES;
+      row.reservation_limit = 2 * LAP + 2;
+      for (int i = 0; i < 48; i++) begin
+        row.tiles[sender].send(vector_value(0));
+      end
+      for (int i = 0; i < 48; i++) begin
+        core.push(memory_only(M_SENDR, i % 8, 0, 0));
+        core.push(memory_only(M_RECVR, 10, 0, 0));
+      end
+      synchronize("alternating tile", 6000);
+      rings_quiet("alternating tile");
+      bench_log::check(row.dut_reserved > 0, "the alternating tile never set a reservation");
+
+      // the tile streams and the neighbour behind it alternates
+      sender = (row.dut + 1) % TILES;
+      row.tiles[sender].sink = 1'b0;
+      for (int i = 0; i < 40; i++) begin
+        row.tiles[sender].send(vector_value(0));
+        row.tiles[sender].receive();
+      end
+      for (int i = 0; i < 40; i++) begin
+        core.push(memory_only(M_SENDR, i % 8, 0, 0));
+      end
+      for (int i = 0; i < 40; i++) begin
+        core.push(memory_only(M_RECVR, 10, 0, 0));
+      end
+      synchronize("streaming tile", 6000);
+      rings_quiet("streaming tile");
+      row.tiles[sender].sink = 1'b1;
+
+      // two streaming senders and the tile on the column
+      for (int i = 0; i < 24; i++) begin
+        column.tiles[(column.dut + 6) % TILES].send(vector_value(0));
+        column.tiles[(column.dut + 2) % TILES].send(vector_value(0));
+        core.push(memory_only(M_SENDC, i % 8, 0, 0));
+      end
+      for (int i = 0; i < 48; i++) begin
+        core.push(memory_only(M_RECVC, 11, 0, 0));
+        core.push(memory_only(M_STP, 11, 1, 1));
+      end
+      synchronize("column streams", 6000);
+      rings_quiet("column streams");
+      check_words(71, 48, "column stream words");
+      check_errors("ring flow error flags");
+    endtask
+
+    // ===========================================================================
+    // reset of the tile while ring words pass and its own words circulate
+    // ===========================================================================
+
+    task test_ring_reset();
+        int slow;
+      int injections;
+      max_cycles = 8000;
+      configure(2'b11);
+      for (int w = 0; w < 8; w++) begin
+        store_write(w, vector_value(0));
+      end
+      network_drain("ring reset words");
+      load_vectors(0, 8, 0);
+      synchronize("ring reset start");
+
+      // a slow receiver keeps the tile's words on a second lap
+      slow = (row.dut + 3) % TILES;
+      row.tiles[slow].sink = 1'b0;
+      column.tiles[(column.dut + 4) % TILES].sink = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        core.push(memory_only(M_SENDR, i, 0, 0));
+        core.push(memory_only(M_SENDC, i, 0, 0));
+      end
+      run_ring_programs(row, 3, 2);
+      run_ring_programs(column, 3, 2);
+      wait_start = cycle;
+      while (!((row.dut_injections >= 6) && (column.dut_injections >= 6)) && waiting(400, "own words on the rings")) begin
+        tick();
+      end
+      tick(3);
+      reset_tile(5);
+
+      // others keep passing through the tile after the reset
+      run_ring_programs(row, 2, 1);
+      tick(40);
+      row.tiles[slow].sink = 1'b1;
+      column.tiles[(column.dut + 4) % TILES].sink = 1'b1;
+      rings_quiet("rings after the reset");
+
+      // one-cycle reset with words in flight both ways
+      configure(2'b11);
+      load_vectors(0, 8, 0);
+      synchronize("ring reset reload");
+      for (int i = 0; i < 8; i++) begin
+        core.push(memory_only(M_SENDR, i, 0, 0));
+        core.push(memory_only(M_SENDC, i, 0, 0));
+      end
+      injections = row.dut_injections;
+      run_ring_programs(row, 4, 0);
+      run_ring_programs(column, 4, 0);
+      wait_start = cycle;
+      while (!(row.dut_injections >= injections + 4) && waiting(400, "words before the short reset")) begin
+        tick();
+      end
+      reset_tile(1);
+      rings_quiet("short reset");
+
+      // normal operation afterwards
+      configure(2'b11);
+      core.push(memory_only(M_SETA, 0, 1, 16 * 64));
+      load_vectors(0, 4, 0);
+      for (int i = 0; i < 4; i++) begin
+        core.push(memory_only(M_SENDR, i, 0, 0));
+        core.push(memory_only(M_SENDC, i, 0, 0));
+      end
+      run_ring_programs(row, 1, 0);
+      for (int i = 0; i < 7; i++) begin
+        core.push(memory_only(M_RECVR, 8, 0, 0));
+        core.push(memory_only(M_STP, 8, 1, 1));
+      end
+      synchronize("after the ring resets");
+      rings_quiet("after the ring resets");
+      check_words(64, 7, "words received after the resets");
+      check_errors("ring reset error flags");
+    endtask
+
+    // ===========================================================================
+    // DMA: completion, order, reset and reply tags
+    // ===========================================================================
+
+    task queue_descriptor(int word, logic [127:0] value);
+        store_write(word, value);
+      network_drain("descriptor");
+      core.push(memory_only(M_LD, 11, 0, word));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+    endtask
+
+    task test_dma();
+        int arrivals;
+      int replies;
+      int reads;
+      max_cycles = 12000;
+      configure(2'b11);
+      for (int w = 0; w < 256; w++) begin
+        store_write(w, vector_value(0));
+      end
+      store_write(2024, {4{32'h0BAD_BEEF}});
+      network_drain("DMA words");
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      network.latency[SLOW_NODE] = 150;
+      network.latency[FAST_NODE] = 4;
+
+      // shapes: strides of both signs, wrap of the local and remote addresses
+      queue_descriptor(2000, descriptor({FAR_NODE, 20'h00100}, 16'h0400, 3, 4, 16'h0100, 16'h0040, 1'b0));
+      queue_descriptor(2001, descriptor({FAR_NODE, 20'hFFFC0}, 16'h7FE0, 4, 2, -16'sh0200, 16'h0080, 1'b0));
+      queue_descriptor(2002, descriptor({SLOW_NODE, 20'h20008}, 16'h1008, 2, 3, 16'h0033, -16'sh0100, 1'b0));
+      dma_drain("get shapes");
+      queue_descriptor(2003, descriptor({FAR_NODE, 20'h80000}, 16'h0400, 3, 4, 16'h0100, 16'h0030, 1'b1));
+      queue_descriptor(2004, descriptor({FAST_NODE, 20'h00000}, 16'h7FE0, 4, 2, -16'sh0200, -16'sh0040, 1'b1));
+      dma_drain("put shapes");
+
+      // put, wait, barrier: every beat has landed when the barrier arrives
+      queue_descriptor(2005, descriptor({FAR_NODE, 20'h30000}, 16'h0400, 16, 1, 0, 0, 1'b1));
+      core.push(memory_only(M_DMAWAIT, 0, 0, 0));
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(2000, "put then barrier")) begin
+        tick();
+      end
+      bench_log::check(network.fences_received > 0, "the put sent no FENCE before the barrier");
+      for (int b = 0; b < 16; b++) begin
+        logic [31:0] key;
+        key = {FAR_NODE, 20'h30000 + 20'(16 * b)};
+        if (!network.memory.exists(key) || (network.memory[key] != model.store[64 + b])) begin
+          bench_log::fail($sformatf("beat %0d of the put is not at the far node when the barrier arrives", b));
+        end
+      end
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+
+      // the far node writes 16 beats while the banks are busy, fences, and
+      // the tile loads the last beat after the barrier
+      core.push(memory_only(M_SETA, 0, 1, 16 * 600));
+      for (int i = 0; i < 120; i++) begin
+        core.push(bundle(arith(A_NOP, 0, 0, 0, 0),
+                         (i % 2 == 0) ? mem(M_LD, 3, 1, 15 + 64 * (1 + i % 7)) : mem(M_ST, 4, 1, 15 + 64 * (8 + i % 7))));
+      end
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_LD, 5, 1, 15));
+      core.push(memory_only(M_ST, 5, 1, 100));
+      tick(10);
+      for (int b = 0; b < 16; b++) begin
+        store_write(600 + b, vector_value(0));
+      end
+      network_drain("fenced writes");
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(2000, "barrier after the fence")) begin
+        tick();
+      end
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+      synchronize("last beat loaded");
+      check_words(700, 1, "last beat after the fence");
+
+      // a slow and a fast get; DMAWAIT 1 holds until the slow one is in
+      queue_descriptor(2006, descriptor({SLOW_NODE, 20'h40000}, 16'h2000, 8, 2, 16'h0100, 16'h0080, 1'b0));
+      queue_descriptor(2007, descriptor({FAST_NODE, 20'h40000}, 16'h3000, 8, 2, 16'h0100, 16'h0080, 1'b0));
+      core.push(memory_only(M_DMAWAIT, 0, 0, 1));
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_SETA, 0, 2, 16'h2000));
+      core.push(memory_only(M_LD, 6, 2, 0));
+      core.push(memory_only(M_LD, 7, 2, 16 + 7));
+      core.push(memory_only(M_ST, 6, 1, 101));
+      core.push(memory_only(M_ST, 7, 1, 102));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(2000, "DMAWAIT 1 over a slow get")) begin
+        tick();
+      end
+      bench_log::check(model.slots[(model.allocate_slot + 6) % 8].complete || !model.slots[(model.allocate_slot + 6) % 8].used,
+        "DMAWAIT 1 released before the older slow get completed");
+      bench_log::check(last_rise >= model.reply_cycle[$] + 3,
+        $sformatf("DMAWAIT 1 issued by cycle %0d, before the last slow reply of cycle %0d was written",
+                  last_rise - 2, model.reply_cycle[$]));
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+      dma_drain("slow and fast gets");
+      check_words(700, 3, "slow buffer after DMAWAIT 1");
+
+      // nine transfers: the ninth DMAQ waits for the first to retire
+      for (int i = 0; i < 9; i++) begin
+        store_write(2010 + i, descriptor({SLOW_NODE, 20'h50000 + 20'(i * 256)}, 16'h4000 + 16'(i * 64),
+                                         4, 1, 0, 0, 1'b0));
+      end
+      network_drain("nine descriptors");
+      replies = model.replies_accepted;
+      for (int i = 0; i < 9; i++) begin
+        core.push(memory_only(M_LD, 11, 0, 2010 + i));
+        core.push(memory_only(M_DMAQ, 11, 0, 0));
+      end
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(2000, "ninth transfer")) begin
+        tick();
+      end
+      bench_log::check(model.replies_accepted - replies >= 4,
+        "the ninth DMAQ issued before a queue slot was free");
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+      dma_drain("nine transfers");
+      register_read(R_STATUS);
+      network_drain("status after the transfers");
+
+      // reset with a get in flight, then a new generation and a new get
+      store_write(2020, descriptor({SLOW_NODE, 20'h60000}, 16'h5000, 16, 2, 16'h0100, 16'h0100, 1'b0));
+      store_write(2021, descriptor({FAST_NODE, 20'h70000}, 16'h5000, 16, 2, 16'h0100, 16'h0100, 1'b0));
+      network_drain("reset descriptors");
+      network.latency[SLOW_NODE] = 60;
+      reads = network.reads_received;
+      core.push(memory_only(M_LD, 11, 0, 2020));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(network.reads_received >= reads + 20) && waiting(400, "get in flight")) begin
+        tick();
+      end
+      reset_tile(3);
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 2021));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      tick(20);
+      bench_log::check(model.requests.size() == 0, "bench: the model queued a transfer before GENERATION");
+      config_write(R_NODE, {20'd0, SELF});
+      config_write(R_RING_ENABLE, 32'h3);
+      config_write(R_GENERATION, 32'h6);
+      network_drain("new generation");
+      core.push(memory_only(M_DMAWAIT, 0, 0, 0));
+      core.push(memory_only(M_SETA, 0, 1, 16'h5000));
+      for (int i = 0; i < 8; i++) begin
+        core.push(memory_only(M_LD, i, 1, 4 * i));
+      end
+      store_vectors(0, 8, 720);
+      synchronize("get after the reset", 3000);
+      wait_start = cycle;
+      while (!(network.idle()) && waiting(3000, "late replies delivered")) begin
+        tick();
+      end
+      check_words(720, 8, "new get not corrupted by late replies");
+      tick(ERROR_WINDOW + 2);
+      register_read(R_ERROR);
+      network_drain("late replies flagged");
+      bench_log::check(model.error_flag[E_REPLY_UNMATCHED], "late replies after the reset were not flagged");
+      clear_errors();
+
+      // replies with a wrong tag are dropped and flagged
+      network.hold_replies = 1'b1;
+      store_write(2022, descriptor({FAR_NODE, 20'h90000}, 16'h6000, 8, 1, 0, 0, 1'b0));
+      store_write(2023, descriptor({FAR_NODE, 20'h98000}, 16'h6800, 2, 1, 0, 0, 1'b1));
+      network_drain("wrong tag descriptors");
+      core.push(memory_only(M_LD, 11, 0, 2022));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 2023));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(model.requests.size() == 0) && waiting(600, "wrong tag transfers sent")) begin
+        tick();
+      end
+      begin
+        int          slot;
+        logic        epoch_bit;
+        logic [31:0] tag;
+        slot      = (model.allocate_slot + 6) % 8;
+        epoch_bit = model.slots[slot].epoch;
+        tag       = {SELF, 4'h6, epoch_bit, 11'(2024), 3'(slot), 1'b0};
+        network.response(K_REPLY, {tag[31:20], 4'h7, tag[15:0]}, {4{32'hDEAD_0001}});
+        network.response(K_REPLY, {tag[31:16], ~epoch_bit, tag[14:0]}, {4{32'hDEAD_0002}});
+        network.response(K_REPLY, {tag[31:4], 3'((slot + 3) % 8), 1'b0}, {4{32'hDEAD_0003}});
+        network.response(K_REPLY, {tag[31:4], 3'((slot + 1) % 8), 1'b0}, {4{32'hDEAD_0004}});
+        network.response(K_FENCE_ACK, {tag[31:4], 3'(slot), 1'b0}, '0);
+      end
+      tick(30);
+      network.hold_replies = 1'b0;
+      dma_drain("transfers around the wrong tags");
+      begin
+        int   slot;
+        slot = (model.allocate_slot + 6) % 8;
+        network.response(K_REPLY, {SELF, 4'h6, ~model.epoch[slot], 11'(2024), 3'(slot), 1'b0}, {4{32'hDEAD_0005}});
+      end
+      tick(20);
+      check_words(2024, 1, "word named by the wrong tags");
+      tick(ERROR_WINDOW + 2);
+      register_read(R_ERROR);
+      network_drain("wrong tags flagged");
+      bench_log::check(model.replies_unmatched >= 5, "wrong tags were matched");
+      clear_errors();
+      check_errors("DMA error flags");
+    endtask
+
+    // ===========================================================================
+    // network port: registers, order, bad flits, classes
+    // ===========================================================================
+
+    task test_network();
+        int reads;
+      max_cycles = 12000;
+      configure(2'b11);
+      core.push(memory_only(M_SETA, 0, 0, 0));
+
+      // registers, and requests served in order
+      for (int r = 0; r < 5; r++) begin
+        register_read(r);
+      end
+      config_write(R_NODE, 32'hABC);
+      register_read(R_NODE);
+      config_write(R_NODE, {20'd0, SELF});
+      register_read(R_NODE);
+      store_write(5, {4{32'h1111_2222}});
+      store_read(5);
+      store_write(5, {4{32'h3333_4444}});
+      config_write(R_GENERATION, 32'h9);
+      store_read(5);
+      register_read(R_GENERATION);
+      register_read(R_STATUS);
+      config_write(R_GENERATION, {28'd0, GENERATION});
+      network_drain("registers and order");
+
+      // FENCE with no writes, and after a burst of writes
+      reply_tag++;
+      network.request(K_FENCE, {SELF, 20'h00010}, {96'd0, 32'h1234_5670});
+      network_drain("lone fence");
+      for (int w = 0; w < 32; w++) begin
+        store_write(800 + w, vector_value(-1));
+      end
+      reply_tag++;
+      network.request(K_FENCE, {SELF, 20'h00000}, {96'd0, 32'h7654_3210});
+      for (int w = 0; w < 32; w++) begin
+        store_read(800 + w);
+      end
+      network_drain("fenced burst");
+
+      // bad kinds and bad addresses
+      store_write(1, {4{32'h5555_AAAA}});
+      network.request(3'd6, {SELF, 20'h00010}, {4{32'hBAD0_0006}});
+      network.request(3'd7, {SELF, 20'h00010}, {4{32'hBAD0_0007}});
+      network.request(K_WRITE, {SELF, 20'h18010}, {4{32'hBAD0_0008}});
+      network.request(K_WRITE, {SELF, 20'hFFF10}, {4{32'hBAD0_0009}});
+      reply_tag++;
+      network.request(K_READ, {SELF, 20'h09000}, {96'd0, 32'hBAD0_1000});
+      network.request(K_READ, {SELF, 20'h10010}, {96'd0, 32'hBAD0_1001});
+      store_read(1);
+      network_drain("bad flits");
+      tick(ERROR_WINDOW + 2);
+      register_read(R_ERROR);
+      config_write(R_ERROR, 32'h4);
+      register_read(R_ERROR);
+      config_write(R_ERROR, 32'h8);
+      register_read(R_ERROR);
+      network_drain("error flags written one at a time");
+
+      // CONFIG of NODE during a get: later reads carry the new node
+      network.request_ready_percent = 50;
+      store_write(1500, descriptor({FAR_NODE, 20'hA0000}, 16'h6000, 16, 4, 16'h0100, 16'h0100, 1'b0));
+      network_drain("descriptor");
+      core.push(memory_only(M_LD, 11, 0, 1500));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      reads = network.reads_received;
+      wait_start = cycle;
+      while (!(network.reads_received >= reads + 10) && waiting(400, "get running")) begin
+        tick();
+      end
+      config_write(R_NODE, 32'h3C3);
+      wait_start = cycle;
+      while (!(network.requests.size() == 0) && waiting(100, "node change taken")) begin
+        tick();
+      end
+      tick(CONFIG_WINDOW + 1);
+      dma_drain("get across the node change");
+      config_write(R_NODE, {20'd0, SELF});
+      network_drain("node restored");
+      network.request_ready_percent = 100;
+
+      // requests stuck on the output: responses still pass both ways
+      store_write(1501, descriptor({FAR_NODE, 20'hB0000}, 16'h6800, 16, 1, 0, 0, 1'b0));
+      network_drain("descriptor");
+      network.hold_replies  = 1'b1;
+      network.request_stuck = 1'b0;
+      reads                 = network.reads_received;
+      core.push(memory_only(M_LD, 11, 0, 1501));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(network.reads_received >= reads + 8) && waiting(400, "first reads out")) begin
+        tick();
+      end
+      network.request_stuck = 1'b1;
+      network.hold_replies  = 1'b0;
+      for (int w = 0; w < 12; w++) begin
+        store_read(800 + w);
+      end
+      wait_start = cycle;
+      while (!(model.responses.size() == 0 && network.requests.size() == 0) && waiting(400, "responses while the request output is stuck")) begin
+        tick();
+      end
+      tick(20);
+      bench_log::check(model.replies_accepted > 0, "replies were held while the request output was stuck");
+      network.request_stuck = 1'b0;
+      dma_drain("stuck request output");
+
+      // responses stuck on the output: incoming replies are still taken
+      store_write(1502, descriptor({FAR_NODE, 20'hB8000}, 16'h6800, 16, 1, 0, 0, 1'b0));
+      network_drain("descriptor");
+      network.hold_replies = 1'b1;
+      core.push(memory_only(M_LD, 11, 0, 1502));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(model.requests.size() == 0) && waiting(400, "reads out")) begin
+        tick();
+      end
+      network.response_stuck = 1'b1;
+      for (int w = 0; w < 24; w++) begin
+        store_read(900 + w);
+        store_write(1000 + w, vector_value(0));
+      end
+      tick(30);
+      network.hold_replies = 1'b0;
+      wait_start = cycle;
+      while (!(network.responses.size() == 0) && waiting(300, "replies taken while the response output is stuck")) begin
+        tick();
+      end
+      network.response_stuck = 1'b0;
+      network_drain("stuck response output");
+      dma_drain("stuck response output transfers");
+
+      // random traffic with random readiness on both classes
+      network.request_ready_percent  = 70;
+      network.response_ready_percent = 60;
+      network.switch_percent         = 30;
+      for (int k = 0; k < 6; k++) begin
+        store_write(1510 + k, descriptor({(k % 2) ? FAST_NODE : FAR_NODE, 20'h20000 + 20'(k * 20'h1000)},
+                                         16'h6000 + 16'(k * 16'h200), 4 + k, 2, 16'h0100, 16'h0100, k[0]));
+      end
+      network_drain("random descriptors");
+      for (int k = 0; k < 6; k++) begin
+        core.push(memory_only(M_LD, 11, 0, 1510 + k));
+        core.push(memory_only(M_DMAQ, 11, 0, 0));
+      end
+      for (int i = 0; i < 200; i++) begin
+        int pick;
+        pick = random.below(10);
+        if (pick < 4) begin
+          store_write(1100 + random.below(64), vector_value(0));
+        end else if (pick < 8) begin
+          store_read(1100 + random.below(64));
+        end else if (pick < 9) begin
+          register_read(random.below(5));
+        end else begin
+          reply_tag++;
+          network.request(K_FENCE, {SELF, 20'h00000}, {96'd0, 32'h5000_0000 | 32'(reply_tag)});
+        end
+      end
+      network_drain("random traffic");
+      dma_drain("random traffic transfers");
+      network.request_ready_percent  = 100;
+      network.response_ready_percent = 100;
+      clear_errors();
+      check_errors("network error flags");
+    endtask
+
+    // ===========================================================================
+    // barrier
+    // ===========================================================================
+
+    task test_barrier();
+        int arrivals;
+      int release_cycle;
+      max_cycles = 6000;
+      configure(2'b11);
+      core.push(memory_only(M_SETA, 0, 1, 16 * 64));
+
+      // back to back: arrive is low for exactly one cycle between two arrivals
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_SETA, 0, 2, 16));
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(300, "first barrier")) begin
+        tick();
+      end
+      tick(5);
+      release_cycle = cycle + 1;
+      barrier.manual.push_back(release_cycle);
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals + 1) && waiting(300, "second barrier")) begin
+        tick();
+      end
+      bench_log::check(last_rise == release_cycle + 2,
+        $sformatf("back-to-back BARRIER arrives %0d cycles after the release, expected 2", last_rise - release_cycle));
+
+      // the bundle after a release issues in the release cycle
+      tick(3);
+      release_cycle = cycle + 1;
+      barrier.manual.push_back(release_cycle);
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals + 2) && waiting(300, "third barrier")) begin
+        tick();
+      end
+      bench_log::check(last_rise == release_cycle + 2,
+        $sformatf("the bundle after a release did not issue in the release cycle (arrival %0d cycles after)",
+                  last_rise - release_cycle));
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+
+      // release while the next bundle waits on an empty receive FIFO
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_RECVR, 8, 0, 0));
+      core.push(memory_only(M_STP, 8, 1, 1));
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      tick(40);
+      row.tiles[(row.dut + 2) % TILES].send(vector_value(0));
+      synchronize("receive after the kept release");
+
+      // release while the next bundle waits on DMAWAIT
+      network.latency[SLOW_NODE] = 80;
+      store_write(1900, descriptor({SLOW_NODE, 20'h10000}, 16'h7000, 8, 1, 0, 0, 1'b0));
+      network_drain("descriptor");
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 1900));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      core.push(memory_only(M_DMAWAIT, 0, 0, 0));
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      synchronize("release with a DMAWAIT held", 1000);
+      synchronize("after the DMAWAIT");
+
+      // releases with no barrier pending
+      barrier.manual.push_back(cycle + 2);
+      tick(4);
+      check_errors("unexpected release");
+      bench_log::check(model.error_flag[E_RELEASE_UNEXPECTED], "a release with no barrier pending was not flagged");
+      clear_errors();
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(300, "barrier after a stray release")) begin
+        tick();
+      end
+      tick(20);
+      release_cycle = cycle + 1;
+      barrier.manual.push_back(release_cycle);
+      barrier.manual.push_back(release_cycle + 1);
+      tick(4);
+      barrier.automatic_release = 1'b1;
+      check_errors("release one cycle late");
+      clear_errors();
+
+      // random programs with random release delays
+      barrier.delay_low  = 1;
+      barrier.delay_high = 12;
+      core.gap_percent   = 20;
+      for (int i = 0; i < 60; i++) begin
+        core.push(memory_only(M_BARRIER, 0, 0, 0));
+        nop(random.below(3));
+        if (random.chance(50)) begin
+          core.push(memory_only(M_STP, random.below(12), 1, 0));
+        end
+      end
+      program_done("random barriers", 3000);
+      synchronize("random barriers");
+      core.gap_percent = 0;
+      check_errors("barrier error flags");
+    endtask
+
+    // ===========================================================================
+    // reset of the tile in mid-traffic
+    // ===========================================================================
+
+    // bundles and requests offered in every cycle around the reset
+    task reset_in_traffic(int length, int delay);
+        for (int i = 0; i < 40; i++) begin
+        core.push(memory_only(M_SETA, 0, 3, 16 * (i % 64)));
+        store_write(1700 + (i % 32), vector_value(0));
+      end
+      tick(delay);
+      reset_tile(length);
+      bench_log::check(core.bundles.size() > 0 && network.requests.size() > 0,
+                       "bench: traffic ran out before the reset ended");
+    endtask
+
+    // the traffic left over from around a reset is not needed any more
+    function void drop_traffic();
+        core.bundles.delete();
+      network.requests.delete();
+    endfunction
+
+    task test_reset();
+        max_cycles = 9000;
+      configure(2'b11);
+      for (int w = 0; w < 16; w++) begin
+        store_write(w, vector_value(0));
+      end
+      network_drain("reset words");
+      load_vectors(0, 12, 0);
+      synchronize("reset start");
+
+      // issue link busy and stalled, with a store in the first cycle after
+      for (int i = 0; i < 30; i++) begin
+        core.push(arith_only(A_FMA, i % 6, (i + 1) % 6, (i + 2) % 6, i % 6));
+      end
+      reset_in_traffic(3, 6);
+      drop_traffic();
+      core.push(memory_only(M_SETA, 0, 0, 16 * 40));
+      core.push(memory_only(M_ST, 11, 0, 0));
+      configure(2'b11);
+      synchronize("after the first reset");
+      check_words(40, 1, "store issued in the first cycle after the reset");
+
+      // network both ways, and transfers in flight
+      network.request_ready_percent  = 60;
+      network.response_ready_percent = 60;
+      store_write(1600, descriptor({FAR_NODE, 20'hC0000}, 16'h6000, 16, 2, 16'h0100, 16'h0100, 1'b0));
+      store_write(1601, descriptor({FAR_NODE, 20'hC8000}, 16'h0000, 16, 1, 0, 0, 1'b1));
+      network_drain("reset descriptors");
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 1600));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 1601));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      for (int i = 0; i < 20; i++) begin
+        store_read(random.below(16));
+      end
+      wait_start = cycle;
+      while (!(network.reads_received >= 6) && waiting(300, "network traffic before the reset")) begin
+        tick();
+      end
+      reset_in_traffic(1, 2);
+      drop_traffic();
+      network.request_ready_percent  = 100;
+      network.response_ready_percent = 100;
+      configure(2'b11);
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      synchronize("after the network reset");
+      wait_start = cycle;
+      while (!(network.idle()) && waiting(2000, "late replies of the reset transfers")) begin
+        tick();
+      end
+      check_words(0, 16, "store after the network reset");
+
+      // barrier pending and ring traffic
+      barrier.automatic_release = 1'b0;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      run_ring_programs(row, 3, 1);
+      run_ring_programs(column, 3, 1);
+      wait_start = cycle;
+      while (!(bus.barrier_arrive) && waiting(300, "barrier pending before the reset")) begin
+        tick();
+      end
+      reset_in_traffic(6, 3);
+      barrier.automatic_release = 1'b1;
+      drop_traffic();
+      rings_quiet("rings after the reset");
+      configure(2'b11);
+      synchronize("barrier after the reset");
+
+      // long reset, and normal work afterwards
+      reset_in_traffic(12, 1);
+      drop_traffic();
+      configure(2'b11);
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_SETA, 0, 1, 16 * 48));
+      load_vectors(0, 8, 0);
+      store_vectors(0, 8, 48);
+      synchronize("work after the resets");
+      check_words(48, 8, "registers kept through the resets");
+      check_errors("reset error flags");
+    endtask
+
+    // ===========================================================================
+    // conflicts: bank sharing and one address from both ports
+    // ===========================================================================
+
+    task test_conflict();
+        int          arrivals;
+      int          start_release;
+      int          cycles;
+      int          reply_count;
+      logic [127:0] old_value;
+      logic [127:0] new_value;
+      max_cycles = 8000;
+      configure(2'b11);
+      for (int w = 0; w < 64; w++) begin
+        store_write(w, vector_value(0));
+      end
+      for (int k = 1; k < 8; k++) begin
+        store_write(64 * k, vector_value(0));
+      end
+      network_drain("conflict words");
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      load_vectors(0, 8, 0);
+      synchronize("conflict start");
+
+      // the load/store unit holds bank 0 every cycle while remote reads and
+      // writes go to the same bank
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      for (int i = 0; i < 200; i++) begin
+        core.push(bundle(arith(A_NOP, 0, 0, 0, 0),
+                         (i % 2 == 0) ? mem(M_LD, 1 + (i % 4), 0, 64 * (i % 8)) : mem(M_ST, 5, 0, 64 * (8 + i % 8))));
+      end
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals) && waiting(300, "conflict barrier")) begin
+        tick();
+      end
+      tick(4);
+      start_release = cycle + 1;
+      barrier.manual.push_back(start_release);
+      reply_count = model.reply_data.size();
+      for (int i = 0; i < 16; i++) begin
+        store_read(64 * (i % 8));
+        store_write(64 * (16 + i), vector_value(0));
+      end
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals + 1) && waiting(1000, "conflict end barrier")) begin
+        tick();
+      end
+      cycles = last_rise - 1 - start_release;
+      bench_log::note($sformatf("200 bank-0 bundles issue in %0d cycles beside 32 DMA accesses", cycles));
+      bench_log::check((cycles > 200) && (cycles <= 200 + 32 + 4),
+        $sformatf("200 bundles against 32 DMA accesses to the same bank take %0d cycles, expected 201 to 236",
+                  cycles));
+      bench_log::check(model.responses.size() == 0,
+        $sformatf("%0d remote reads still unanswered after 200 bundles on their bank", model.responses.size()));
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+      barrier.automatic_release = 1'b1;
+      network_drain("bank conflict traffic");
+      for (int i = 0; i < 16; i++) begin
+        store_read(64 * (16 + i));
+      end
+      network_drain("writes that waited at the bank");
+
+      // one address from both ports: either order, never a mix
+      for (int trial = 0; trial < 6; trial++) begin
+        int word;
+        word      = 200 + trial;
+        old_value = model.vector[5];
+        new_value = vector_value(0);
+        core.push(memory_only(M_ST, 5, 0, word));
+        tick(trial);
+        store_write(word, new_value);
+        network_drain("store and write to one word");
+        synchronize("store and write to one word");
+        model.store_known[word] = 1'b0;
+        reply_count = model.reply_data.size();
+        store_read(word);
+        network_drain("read of the contested word");
+        bench_log::check((model.reply_data[reply_count] == old_value) || (model.reply_data[reply_count] == new_value),
+          $sformatf("contested word holds %h, neither the store %h nor the write %h",
+                    model.reply_data[reply_count], old_value, new_value));
+        model.store[word]       = model.reply_data[reply_count];
+        model.store_known[word] = 1'b1;
+      end
+
+      // a load racing a remote write of its word
+      for (int trial = 0; trial < 6; trial++) begin
+        int word;
+        word      = 220 + trial;
+        old_value = model.store[8 + trial];
+        new_value = vector_value(0);
+        core.push(memory_only(M_LD, 6, 0, 8 + trial));
+        tick(trial);
+        store_write(8 + trial, new_value);
+        network_drain("load and write to one word");
+        core.push(memory_only(M_ST, 6, 0, word));
+        synchronize("load and write to one word");
+        model.store_known[word] = 1'b0;
+        reply_count = model.reply_data.size();
+        store_read(word);
+        network_drain("read of the loaded word");
+        bench_log::check((model.reply_data[reply_count] == old_value) || (model.reply_data[reply_count] == new_value),
+          $sformatf("load of a contested word gave %h, neither %h nor %h",
+                    model.reply_data[reply_count], old_value, new_value));
+        model.vector[6]       = model.reply_data[reply_count];
+        model.store[word]     = model.reply_data[reply_count];
+        model.store_known[word] = 1'b1;
+      end
+
+      // both slots write one register
+      core.push(bundle(arith(A_MUL, 7, 1, 2, 0), mem(M_LD, 7, 0, 30)));
+      core.push(bundle(arith(A_FMA, 6, 1, 2, 3), mem(M_RECVR, 6, 0, 0)));
+      row.tiles[(row.dut + 3) % TILES].send(vector_value(0));
+      store_vectors(6, 2, 240);
+      synchronize("both slots write one register");
+      check_words(240, 2, "memory slot result kept");
+      check_errors("conflict error flags");
+    endtask
+
+    // =========================================================================
+    // run the selected test
+    // =========================================================================
+
+    task run();
+      drive_idle();
+      tick(8);
+      case (test)
+        "workload":   test_workload();
+        "isa":        test_isa();
+        "ring":       test_ring();
+        "ring_flow":  test_ring_flow();
+        "ring_reset": test_ring_reset();
+        "dma":        test_dma();
+        "network":    test_network();
+        "barrier":    test_barrier();
+        "reset":      test_reset();
+        "conflict":   test_conflict();
+        default:      bench_log::fail({"unknown test ", test});
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
