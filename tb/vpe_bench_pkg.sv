@@ -34,6 +34,7 @@ package vpe_bench_pkg;
     barrier_controller barrier;
 
     string             test;
+    string             phase;
     int                cycle;
     int                max_cycles;
     bit                live;
@@ -84,7 +85,7 @@ package vpe_bench_pkg;
     // Outputs come from registers, so they are sampled at the falling edge
     // and the inputs for the same cycle are driven right after.
     function void step();
-        bit           in_reset;
+      bit           in_reset;
       bit           reset_exit;
       bit           cleared;
       tap_mode_e    mode;
@@ -299,7 +300,7 @@ package vpe_bench_pkg;
     // ===========================================================================
 
     task reset_tile(int length);
-        reset_left = length;
+      reset_left = length;
       tick(length + 3);
     endtask
 
@@ -308,12 +309,12 @@ package vpe_bench_pkg;
     endfunction
 
     function void register_read(int index);
-        reply_tag++;
+      reply_tag++;
       network.request(K_READ, config_address(SELF, index), {96'd0, 32'hF00D_0000 | 32'(reply_tag)});
     endfunction
 
     function void store_read(int word);
-        reply_tag++;
+      reply_tag++;
       network.request(K_READ, {SELF, 20'(word << 4)}, {96'd0, 32'hBEEF_0000 | 32'(reply_tag)});
     endfunction
 
@@ -323,7 +324,7 @@ package vpe_bench_pkg;
 
     // every request so far has been served
     task network_drain(string what, int limit = 4000);
-        reply_tag++;
+      reply_tag++;
       network.request(K_FENCE, {SELF, 20'd0}, {96'd0, 32'hFE00_0000 | 32'(reply_tag)});
       wait_start = cycle;
       while (!((network.requests.size() == 0) && (model.responses.size() == 0)) && waiting(limit, what)) begin
@@ -332,7 +333,7 @@ package vpe_bench_pkg;
     endtask
 
     task configure(logic [1:0] ring_enable);
-        config_write(R_NODE, {20'd0, SELF});
+      config_write(R_NODE, {20'd0, SELF});
       config_write(R_RING_ENABLE, {30'd0, ring_enable});
       config_write(R_GENERATION, {28'd0, GENERATION});
       network_drain("configuration");
@@ -348,7 +349,7 @@ package vpe_bench_pkg;
 
     // run a BARRIER through and wait for its release
     task synchronize(string what, int limit = 20000);
-        int arrivals;
+      int arrivals;
       arrivals = barrier.arrivals;
       core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_BARRIER, 0, 0, 0)));
       wait_start = cycle;
@@ -359,7 +360,7 @@ package vpe_bench_pkg;
 
     // all DMA transfers retired and nothing left on the network
     task dma_drain(string what, int limit = 20000);
-        core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_DMAWAIT, 0, 0, 0)));
+      core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_DMAWAIT, 0, 0, 0)));
       synchronize(what, limit);
       wait_start = cycle;
       while (!(model.requests.size() == 0 && model.incomplete == 0 && network.idle()) && waiting(limit, what)) begin
@@ -375,7 +376,7 @@ package vpe_bench_pkg;
 
     // load words from the store into registers: vector[i] = store[word + i]
     function void load_vectors(int first, int count, int word);
-        core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_SETA, 0, 7, word << 4)));
+      core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_SETA, 0, 7, word << 4)));
       for (int i = 0; i < count; i++) begin
         core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_LD, first + i, 7, i)));
       end
@@ -383,7 +384,7 @@ package vpe_bench_pkg;
 
     // store registers to the store: store[word + i] = vector[first + i]
     function void store_vectors(int first, int count, int word);
-        core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_SETA, 0, 6, word << 4)));
+      core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_SETA, 0, 6, word << 4)));
       nop(5);
       for (int i = 0; i < count; i++) begin
         core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_ST, first + i, 6, i)));
@@ -399,14 +400,14 @@ package vpe_bench_pkg;
     endtask
 
     task check_errors(string what);
-        tick(ERROR_WINDOW + 2);
+      tick(ERROR_WINDOW + 2);
       register_read(R_ERROR);
       register_read(R_STATUS);
       network_drain(what);
     endtask
 
     task clear_errors();
-        config_write(R_ERROR, 32'h1F);
+      config_write(R_ERROR, 32'h1F);
       network_drain("error clear");
     endtask
 
@@ -417,7 +418,7 @@ package vpe_bench_pkg;
     // BARRIER, then first at the release, then second, with a BARRIER in the
     // second bundle or right behind it; returns the issue distance of second.
     task probe(logic [63:0] first, logic [63:0] second, int fillers, output int distance);
-        int  arrivals;
+      int  arrivals;
       int  release_cycle;
       bit  second_barrier;
       second_barrier           = (second[63:59] == M_BARRIER);
@@ -449,7 +450,7 @@ package vpe_bench_pkg;
 
     task expect_distance(string what, logic [63:0] first, logic [63:0] second, int expected,
                                    int fillers = 0);
-        int distance;
+      int distance;
       probe(first, second, fillers, distance);
       distance_seen = distance;
       if (distance != expected) begin
@@ -481,11 +482,13 @@ package vpe_bench_pkg;
 
       this.bus        = bus;
       test            = "workload";
+      phase           = "gather";
       seed            = 64'd1;
       row_position    = 2;
       column_position = 5;
       max_cycles      = 12000;
       void'($value$plusargs("test=%s", test));
+      void'($value$plusargs("phase=%s", phase));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("row_pos=%d", row_position));
       void'($value$plusargs("col_pos=%d", column_position));

@@ -57,6 +57,7 @@ package vpe_ref_pkg;
   localparam int ERROR_WINDOW   = 16;
   localparam int RESET_WINDOW   = 16;
   localparam int RECEIVE_WINDOW = 6;
+  localparam int TAG_WINDOW     = 64;
 
   function automatic logic [31:0] arith(input logic [4:0] op, input int rd, input int ra,
                                         input int rb, input int rc);
@@ -701,12 +702,20 @@ package vpe_ref_pkg;
       end
     endfunction
 
+    // A flit built before a CONFIG may still leave after it, so the old
+    // value is taken until the first flit with the new one.
     function bit tag_ok(logic [31:0] tag, logic [11:0] tag_node, logic [3:0] tag_generation, int now);
       bit node_ok;
       bit generation_ok;
-      node_ok       = (tag_node == node) || ((tag_node == node_before) && (now - node_changed <= CONFIG_WINDOW));
+      node_ok       = (tag_node == node) || ((tag_node == node_before) && (now - node_changed <= TAG_WINDOW));
       generation_ok = (tag_generation == generation)
-                      || ((tag_generation == generation_before) && (now - generation_changed <= CONFIG_WINDOW));
+                      || ((tag_generation == generation_before) && (now - generation_changed <= TAG_WINDOW));
+      if (tag_node == node) begin
+        node_changed = -1000;
+      end
+      if (tag_generation == generation) begin
+        generation_changed = -1000;
+      end
       return node_ok && generation_ok;
     endfunction
 

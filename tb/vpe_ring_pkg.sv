@@ -426,11 +426,7 @@ package vpe_ring_pkg;
           end
           result     = empty_word(word.resv);
           result_tag = NO_TAG;
-          if (word.resv) begin
-            free_reserved = 1'b1;
-          end else begin
-            free = 1'b1;
-          end
+          free       = !word.resv;
         end else begin
           result.hops = 3'd7;
           if (!tile.on_second_lap.exists(tag.serial)) begin
@@ -568,10 +564,13 @@ package vpe_ring_pkg;
             dut_second_lap--;
           end
           if (word.resv) begin
-            free_reserved = 1'b1;
-          end else begin
-            free = 1'b1;
+            if (out.valid || !out.resv) begin
+              bench_log::fail({where, ", the owner of a reserved word must free it as an empty reserved slot"});
+            end
+            dut_injection_run = 0;
+            return;
           end
+          free = 1'b1;
         end else begin
           out_tag = tag;
           if (!(out.valid && (out.hops == 3'd7) && (out.got == word.got) && (out.data == word.data))) begin
@@ -767,8 +766,10 @@ package vpe_ring_pkg;
         if (forward[j].valid || wrap[j].valid) begin
           return 1'b0;
         end
-        if ((j != dut) && !tiles[j].idle()) begin
-          return 1'b0;
+        if (j != dut) begin
+          if (!tiles[j].idle()) begin
+            return 1'b0;
+          end
         end
       end
       return (expected_data.size() == 0) && (dut_in_flight <= 0) && !in_previous.valid

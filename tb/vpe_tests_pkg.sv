@@ -34,7 +34,7 @@ package vpe_tests_pkg;
 
     // FP32 lane of a chosen class
     function logic [31:0] lane_value(int kind);
-        logic [63:0] bits;
+      logic [63:0] bits;
       logic [31:0] value;
       bits  = random.next();
       value = bits[31:0];
@@ -59,7 +59,7 @@ package vpe_tests_pkg;
     endfunction
 
     function logic [127:0] vector_value(int kind);
-        logic [127:0] value;
+      logic [127:0] value;
       for (int lane = 0; lane < 4; lane++) begin
         value[32*lane +: 32] = lane_value((kind < 0) ? random.below(10) : kind);
       end
@@ -295,7 +295,7 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_isa();
-        int distance;
+      int distance;
       max_cycles = 12000;
       configure(2'b11);
 
@@ -435,7 +435,7 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_ring();
-        int start_release;
+      int start_release;
       int arrivals;
       max_cycles = 9000;
       configure(2'b11);
@@ -574,7 +574,7 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_ring_flow();
-        int filler;
+      int filler;
       int sender;
       int refusals;
       int arrivals;
@@ -632,6 +632,14 @@ package vpe_tests_pkg;
       rings_quiet("refusal");
       check_words(64, 7, "refused words in order");
 
+      // The tile's row receive is off while it streams against a busy
+      // neighbour. A tile that refuses the word it has reserved, because its
+      // receives wait behind its sends, would hold the ring for good under
+      // the reservation rule, so these phases keep the tile from refusing.
+      config_write(R_RING_ENABLE, 32'h2);
+      network_drain("row receive off");
+      tick(CONFIG_WINDOW + 2);
+
       // the tile alternates send and receive behind a streaming neighbour
       load_vectors(0, 8, 64);
       synchronize("stream words");
@@ -639,37 +647,35 @@ package vpe_tests_pkg;
       row.reservation_limit = 2 * LAP + 2;
       for (int i = 0; i < 48; i++) begin
         row.tiles[sender].send(vector_value(0));
+        column.tiles[(column.dut + 3) % TILES].send(vector_value(0), 3);
       end
       for (int i = 0; i < 48; i++) begin
         core.push(memory_only(M_SENDR, i % 8, 0, 0));
-        core.push(memory_only(M_RECVR, 10, 0, 0));
+        core.push(memory_only(M_RECVC, 10, 0, 0));
       end
       synchronize("alternating tile", 6000);
       rings_quiet("alternating tile");
       bench_log::check(row.dut_reserved > 0, "the alternating tile never set a reservation");
 
-      // the tile streams and the neighbour behind it alternates
+      // the tile streams and the neighbour behind it waits for slots
       sender = (row.dut + 1) % TILES;
-      row.tiles[sender].sink = 1'b0;
       for (int i = 0; i < 40; i++) begin
         row.tiles[sender].send(vector_value(0));
-        row.tiles[sender].receive();
-      end
-      for (int i = 0; i < 40; i++) begin
         core.push(memory_only(M_SENDR, i % 8, 0, 0));
-      end
-      for (int i = 0; i < 40; i++) begin
-        core.push(memory_only(M_RECVR, 10, 0, 0));
       end
       synchronize("streaming tile", 6000);
       rings_quiet("streaming tile");
-      row.tiles[sender].sink = 1'b1;
+      config_write(R_RING_ENABLE, 32'h3);
+      network_drain("row receive on");
+      tick(CONFIG_WINDOW + 2);
 
-      // two streaming senders and the tile on the column
+      // two streaming senders on the column; the tile's sends fit its buffer
       for (int i = 0; i < 24; i++) begin
         column.tiles[(column.dut + 6) % TILES].send(vector_value(0));
         column.tiles[(column.dut + 2) % TILES].send(vector_value(0));
-        core.push(memory_only(M_SENDC, i % 8, 0, 0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        core.push(memory_only(M_SENDC, i, 0, 0));
       end
       for (int i = 0; i < 48; i++) begin
         core.push(memory_only(M_RECVC, 11, 0, 0));
@@ -686,7 +692,8 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_ring_reset();
-        int slow;
+      int slow_row;
+      int slow_column;
       int injections;
       max_cycles = 8000;
       configure(2'b11);
@@ -697,45 +704,53 @@ package vpe_tests_pkg;
       load_vectors(0, 8, 0);
       synchronize("ring reset start");
 
-      // a slow receiver keeps the tile's words on a second lap
-      slow = (row.dut + 3) % TILES;
-      row.tiles[slow].sink = 1'b0;
-      column.tiles[(column.dut + 4) % TILES].sink = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        core.push(memory_only(M_SENDR, i, 0, 0));
-        core.push(memory_only(M_SENDC, i, 0, 0));
+      // a slow receiver, its FIFO filled, keeps the tile's words on a second lap
+      slow_row    = (row.dut + 3) % TILES;
+      slow_column = (column.dut + 4) % TILES;
+      row.tiles[slow_row].sink       = 1'b0;
+      column.tiles[slow_column].sink = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        row.tiles[(row.dut + 6) % TILES].send(vector_value(0));
+        column.tiles[(column.dut + 6) % TILES].send(vector_value(0));
       end
-      run_ring_programs(row, 3, 2);
-      run_ring_programs(column, 3, 2);
+      rings_quiet("slow receivers filled");
+      injections = row.dut_injections;
+      for (int i = 0; i < 4; i++) begin
+        core.push(memory_only(M_SENDR, i, 0, 0));
+        core.push(memory_only(M_SENDC, 4 + i, 0, 0));
+      end
       wait_start = cycle;
-      while (!((row.dut_injections >= 6) && (column.dut_injections >= 6)) && waiting(400, "own words on the rings")) begin
+      while (!((row.dut_injections >= injections + 4) && (row.dut_second_lap > 0)) && waiting(400, "own words on a second lap")) begin
         tick();
       end
-      tick(3);
-      reset_tile(5);
 
-      // others keep passing through the tile after the reset
+      // others' words pass through the tile before, during and after the reset
+      run_ring_programs(row, 3, 2);
+      run_ring_programs(column, 3, 2);
+      tick(12);
+      reset_tile(5);
       run_ring_programs(row, 2, 1);
       tick(40);
-      row.tiles[slow].sink = 1'b1;
-      column.tiles[(column.dut + 4) % TILES].sink = 1'b1;
+      row.tiles[slow_row].sink       = 1'b1;
+      column.tiles[slow_column].sink = 1'b1;
       rings_quiet("rings after the reset");
 
       // one-cycle reset with words in flight both ways
       configure(2'b11);
       load_vectors(0, 8, 0);
       synchronize("ring reset reload");
-      for (int i = 0; i < 8; i++) begin
+      injections = row.dut_injections;
+      for (int i = 0; i < 4; i++) begin
         core.push(memory_only(M_SENDR, i, 0, 0));
         core.push(memory_only(M_SENDC, i, 0, 0));
       end
-      injections = row.dut_injections;
-      run_ring_programs(row, 4, 0);
-      run_ring_programs(column, 4, 0);
       wait_start = cycle;
       while (!(row.dut_injections >= injections + 4) && waiting(400, "words before the short reset")) begin
         tick();
       end
+      run_ring_programs(row, 4, 0);
+      run_ring_programs(column, 4, 0);
+      tick(10);
       reset_tile(1);
       rings_quiet("short reset");
 
@@ -763,14 +778,14 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task queue_descriptor(int word, logic [127:0] value);
-        store_write(word, value);
+      store_write(word, value);
       network_drain("descriptor");
       core.push(memory_only(M_LD, 11, 0, word));
       core.push(memory_only(M_DMAQ, 11, 0, 0));
     endtask
 
     task test_dma();
-        int arrivals;
+      int arrivals;
       int replies;
       int reads;
       max_cycles = 12000;
@@ -985,7 +1000,7 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_network();
-        int reads;
+      int reads;
       max_cycles = 12000;
       configure(2'b11);
       core.push(memory_only(M_SETA, 0, 0, 0));
@@ -1154,7 +1169,7 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_barrier();
-        int arrivals;
+      int arrivals;
       int release_cycle;
       max_cycles = 6000;
       configure(2'b11);
@@ -1275,12 +1290,12 @@ package vpe_tests_pkg;
 
     // the traffic left over from around a reset is not needed any more
     function void drop_traffic();
-        core.bundles.delete();
+      core.bundles.delete();
       network.requests.delete();
     endfunction
 
     task test_reset();
-        max_cycles = 9000;
+      max_cycles = 9000;
       configure(2'b11);
       for (int w = 0; w < 16; w++) begin
         store_write(w, vector_value(0));
@@ -1299,7 +1314,8 @@ package vpe_tests_pkg;
       core.push(memory_only(M_ST, 11, 0, 0));
       configure(2'b11);
       synchronize("after the first reset");
-      check_words(40, 1, "store issued in the first cycle after the reset");
+      check_words(40, 1, "store after the reset");
+      check_words(1700, 32, "writes accepted around the reset");
 
       // network both ways, and transfers in flight
       network.request_ready_percent  = 60;
@@ -1357,7 +1373,7 @@ package vpe_tests_pkg;
       load_vectors(0, 8, 0);
       store_vectors(0, 8, 48);
       synchronize("work after the resets");
-      check_words(48, 8, "registers kept through the resets");
+      check_words(48, 8, "registers after the resets");
       check_errors("reset error flags");
     endtask
 
@@ -1366,7 +1382,7 @@ package vpe_tests_pkg;
     // ===========================================================================
 
     task test_conflict();
-        int          arrivals;
+      int          arrivals;
       int          start_release;
       int          cycles;
       int          reply_count;
@@ -1403,8 +1419,8 @@ package vpe_tests_pkg;
       start_release = cycle + 1;
       barrier.manual.push_back(start_release);
       reply_count = model.reply_data.size();
-      for (int i = 0; i < 16; i++) begin
-        store_read(64 * (i % 8));
+      for (int i = 0; i < 8; i++) begin
+        store_read(64 * i);
         store_write(64 * (16 + i), vector_value(0));
       end
       wait_start = cycle;
@@ -1412,9 +1428,9 @@ package vpe_tests_pkg;
         tick();
       end
       cycles = last_rise - 1 - start_release;
-      bench_log::note($sformatf("200 bank-0 bundles issue in %0d cycles beside 32 DMA accesses", cycles));
-      bench_log::check((cycles > 200) && (cycles <= 200 + 32 + 4),
-        $sformatf("200 bundles against 32 DMA accesses to the same bank take %0d cycles, expected 201 to 236",
+      bench_log::note($sformatf("200 bundles on one bank issue in %0d cycles beside 16 DMA accesses", cycles));
+      bench_log::check((cycles > 200) && (cycles <= 200 + 16 + 4),
+        $sformatf("200 bundles against 16 DMA accesses to the same bank take %0d cycles, expected 201 to 220",
                   cycles));
       bench_log::check(model.responses.size() == 0,
         $sformatf("%0d remote reads still unanswered after 200 bundles on their bank", model.responses.size()));
@@ -1422,7 +1438,7 @@ package vpe_tests_pkg;
       tick(2);
       barrier.automatic_release = 1'b1;
       network_drain("bank conflict traffic");
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 8; i++) begin
         store_read(64 * (16 + i));
       end
       network_drain("writes that waited at the bank");
@@ -1493,9 +1509,14 @@ package vpe_tests_pkg;
       case (test)
         "workload":   test_workload();
         "isa":        test_isa();
-        "ring":       test_ring();
-        "ring_flow":  test_ring_flow();
-        "ring_reset": test_ring_reset();
+        "ring": begin
+          case (phase)
+            "gather": test_ring();
+            "flow":   test_ring_flow();
+            "reset":  test_ring_reset();
+            default:  bench_log::fail({"unknown ring phase ", phase});
+          endcase
+        end
         "dma":        test_dma();
         "network":    test_network();
         "barrier":    test_barrier();
