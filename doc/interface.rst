@@ -454,6 +454,17 @@ reserved slot, which only a sender with a reservation of its own may take. A
 lone sender keeps one word a cycle, and a sender behind a busy neighbour gets
 a slot within two laps of its reservation.
 
+6.5 Flow control
+----------------
+
+The ring delivers every word when every receiver eventually pops its FIFO. A
+tile whose issue waits on a full send buffer cannot pop, so a program that
+both sends and receives on one ring must bound its sends in software. It may
+issue at most four SENDs (the send buffer) between two points at which it has
+received every word that the others send it before those points. Without
+that bound, a tile with a full FIFO and a full send buffer can hold the ring
+while every slot carries words that it refuses.
+
 7 Reset
 =======
 
