@@ -1,0 +1,123 @@
+# =============================================================================
+# vpe_tile.sdc : clock, port budgets and derates by mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# SIGNOFF_MODE selects func or shift. Without it the flow mode applies, which
+# times func but leaves scan_en free, so that the shift paths between scan
+# flops also get hold repair. Units are ps and fF throughout.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(VPE_MODE)]} {
+  set sdc_mode $::env(VPE_MODE)
+} else {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {func shift flow}} {
+  error "vpe_tile.sdc: unknown mode $sdc_mode"
+}
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+set clock_period [expr {$sdc_mode eq "shift" ? 10000 : 1176}]
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Scan enable
+# =============================================================================
+
+# The functional mode never shifts, so scan_en is held low there.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# The shift mode holds scan_en high, so every scan flop takes SI and every
+# clock gate is open.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# =============================================================================
+# Drivers, loads and derates
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have only a typical view, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# =============================================================================
+# Port budgets against the mean clock arrival
+# =============================================================================
+
+set outside [at_mean_arrival clk]
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+set_input_delay  {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# every port, shift
+if {$sdc_mode eq "shift"} {
+  set_input_delay  {*}$outside -max 4000 $inputs
+  set_output_delay {*}$outside -max 4000 $outputs
+}
+
+if {$sdc_mode ne "shift"} {
+
+  # rings, forward and return paths
+  set_input_delay  {*}$outside -max 420 [get_ports {row_in_* col_in_* row_wrap_in_* col_wrap_in_*}]
+  set_output_delay {*}$outside -max 721 [get_ports {row_out_* col_out_* row_wrap_out_* col_wrap_out_*}]
+
+  # memory return channel
+  set_input_delay  {*}$outside -max 470 [get_ports ret_in_*]
+  set_output_delay {*}$outside -max 671 [get_ports ret_out_*]
+
+  # network port
+  set_input_delay  {*}$outside -max 530 [get_ports {net_in_valid net_in_kind* net_in_addr* net_in_data* net_out_ready net_out_rsp_ready}]
+  set_output_delay {*}$outside -max 530 [get_ports {net_out_valid net_out_kind* net_out_addr* net_out_data* net_in_ready net_in_rsp_ready}]
+
+  # barrier and reset
+  set_input_delay  {*}$outside -max 590 [get_ports {barrier_release rst_n}]
+  set_output_delay {*}$outside -max 590 [get_ports barrier_arrive]
+
+  # issue link
+  set_input_delay  {*}$outside -max 640 [get_ports {issue_valid issue_bundle*}]
+  set_output_delay {*}$outside -max 640 [get_ports issue_ready]
+
+  # scan
+  set_input_delay  {*}$outside -max 590 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max 590 [get_ports scan_out*]
+}
+
+# In the flow mode scan_en is free but only ever switches while shifting, at
+# 10 ns. Five functional cycles stand in for the shift period, so the enable
+# tree is sized for the shift budget and its hold check stays on the launch
+# edge.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold  4 -from [get_ports scan_en]
+}
