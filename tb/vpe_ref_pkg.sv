@@ -277,7 +277,7 @@ package vpe_ref_pkg;
       allocate_slot = 0;
       retire_slot   = 0;
       incomplete    = 0;
-      dma_changed   = now;
+      dma_changed   = -1000;
       requests.delete();
       responses.delete();
     endfunction

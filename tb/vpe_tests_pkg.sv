@@ -1310,6 +1310,10 @@ package vpe_tests_pkg;
       end
       reset_in_traffic(3, 6);
       drop_traffic();
+      for (int r = 0; r < 5; r++) begin
+        register_read(r);
+      end
+      network_drain("registers cleared by the reset");
       core.push(memory_only(M_SETA, 0, 0, 16 * 40));
       core.push(memory_only(M_ST, 11, 0, 0));
       configure(2'b11);
