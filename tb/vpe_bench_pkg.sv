@@ -57,6 +57,7 @@ package vpe_bench_pkg;
     int                last_release;
     int                distance_seen;
     int                wait_start;
+    bit                trace;
 
     // ===========================================================================
     // ring words at the ports
@@ -347,13 +348,12 @@ package vpe_bench_pkg;
         end
     endtask
 
-    // run a BARRIER through and wait for its release
+    // run a BARRIER through and wait until every bundle so far has issued
     task synchronize(string what, int limit = 20000);
-      int arrivals;
-      arrivals = barrier.arrivals;
       core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_BARRIER, 0, 0, 0)));
       wait_start = cycle;
-      while (!((barrier.arrivals > arrivals) && !bus.barrier_arrive) && waiting(limit, what)) begin
+      while (!((core.bundles.size() == 0) && (model.pending.size() == 0) && (model.barrier_index.size() == 0)
+               && !model.barrier_pending && !bus.barrier_arrive) && waiting(limit, what)) begin
         tick();
       end
     endtask
@@ -515,6 +515,7 @@ package vpe_bench_pkg;
       response_wait     = 0;
       reply_tag         = 0;
       wait_start        = 0;
+      trace             = $test$plusargs("trace");
       ret_marker        = {8{32'hC0DE_5EED}};
       ret_marker_in     = -1;
       ret_marker_out    = -1;
@@ -546,6 +547,9 @@ package vpe_bench_pkg;
     endfunction
 
     function bit waiting(int limit, string what);
+      if (trace && (cycle == wait_start)) begin
+        bench_log::note({"waiting for ", what});
+      end
       if (cycle - wait_start > limit) begin
         bench_log::fail({"timeout: ", what});
         return 1'b0;

@@ -70,7 +70,8 @@ package vpe_ring_pkg;
     logic [127:0] fifo[$];
     bit           blocked[TILES];
     int           blocked_slot[TILES];
-    int           next_serial[TILES];
+    bit           seen[TILES][int];
+    int           last_capture[TILES];
     int           delivered[TILES];
     int           received;
     int           refusals;
@@ -91,8 +92,8 @@ package vpe_ring_pkg;
       for (int i = 0; i < TILES; i++) begin
         blocked[i]       = 1'b0;
         blocked_slot[i]  = 0;
-        next_serial[i] = 0;
-        delivered[i]     = 0;
+        last_capture[i] = -1;
+        delivered[i]    = 0;
       end
     endfunction
 
@@ -164,6 +165,7 @@ package vpe_ring_pkg;
     bit           enable_previous;
     bit           enable_uncertain_previous;
     bit           fifo_exact_previous;
+    int           fifo_size_previous;
 
     // every word sent, by sender, for the receivers' checks
     logic [127:0] sent[TILES][$];
@@ -189,7 +191,8 @@ package vpe_ring_pkg;
     logic [127:0] dut_fifo[$];
     bit           dut_blocked[TILES];
     int           dut_blocked_slot[TILES];
-    int           dut_next_serial[TILES];
+    bit           dut_seen[TILES][int];
+    int           dut_last_capture[TILES];
     int           dut_delivered[TILES];
     int           dut_captures;
     int           dut_refusals;
@@ -222,7 +225,7 @@ package vpe_ring_pkg;
         wrap_tag[i]         = NO_TAG;
         dut_blocked[i]      = 1'b0;
         dut_blocked_slot[i] = 0;
-        dut_next_serial[i] = 0;
+        dut_last_capture[i] = -1;
         dut_delivered[i]    = 0;
       end
       previous_valid            = 1'b0;
@@ -234,6 +237,7 @@ package vpe_ring_pkg;
       enable_previous           = 1'b0;
       enable_uncertain_previous = 1'b0;
       fifo_exact_previous       = 1'b0;
+      fifo_size_previous        = 0;
       dut_serial              = 0;
       dut_first_serial        = 0;
       dut_second_lap            = 0;
@@ -370,6 +374,7 @@ package vpe_ring_pkg;
       enable_previous           = enable;
       enable_uncertain_previous = enable_uncertain;
       fifo_exact_previous       = fifo_exact;
+      fifo_size_previous        = dut_fifo.size();
     endfunction
 
     // =======================================================================
@@ -471,15 +476,30 @@ package vpe_ring_pkg;
         bench_log::fail($sformatf("%s: %s sees a valid word with no sender", name, tile.name));
         return;
       end
-      bench_log::check(tag.serial == tile.next_serial[sender],
-        $sformatf("%s: %s receives word %0d of tile %0d, expected word %0d",
-                  name, tile.name, tag.serial, sender, tile.next_serial[sender]));
+      if (tile.seen[sender].exists(tag.serial)) begin
+        bench_log::fail($sformatf("%s: %s takes word %0d of tile %0d a second time",
+                                  name, tile.name, tag.serial, sender));
+      end
+      if (capture && (tag.serial < tile.last_capture[sender])) begin
+        bench_log::fail($sformatf("%s: %s captures word %0d of tile %0d after word %0d",
+                                  name, tile.name, tag.serial, sender, tile.last_capture[sender]));
+      end
+      if (capture) begin
+        for (int earlier = tile.last_capture[sender] + 1; earlier < tag.serial; earlier++) begin
+          if (!tile.seen[sender].exists(earlier)) begin
+            bench_log::fail($sformatf("%s: %s captures word %0d of tile %0d before word %0d",
+                                      name, tile.name, tag.serial, sender, earlier));
+            break;
+          end
+        end
+        tile.last_capture[sender] = tag.serial;
+      end
+      tile.seen[sender][tag.serial] = 1'b1;
       if (tag.serial < sent[sender].size()) begin
         bench_log::check(data == sent[sender][tag.serial],
           $sformatf("%s: %s receives word %0d of tile %0d with data %h, sent %h",
                     name, tile.name, tag.serial, sender, data, sent[sender][tag.serial]));
       end
-      tile.next_serial[sender] = tag.serial + 1;
       tile.delivered[sender]++;
       if (capture) begin
         tile.fifo.push_back(data);
@@ -711,8 +731,8 @@ package vpe_ring_pkg;
         return;
       end
       dut_refusals++;
-      if (fifo_exact_previous && (dut_fifo.size() < 4)) begin
-        bench_log::fail($sformatf("%s, refused with %0d words in the receive FIFO", where, dut_fifo.size()));
+      if (fifo_exact_previous && (fifo_size_previous < 4)) begin
+        bench_log::fail($sformatf("%s, refused with %0d words in the receive FIFO", where, fifo_size_previous));
       end
       dut_blocked[sender]      = 1'b1;
       dut_blocked_slot[sender] = slot;
@@ -721,10 +741,24 @@ package vpe_ring_pkg;
     function void dut_delivery(word_tag_t tag, bit capture, logic [127:0] data);
       int sender;
       sender = tag.sender;
-      bench_log::check(tag.serial == dut_next_serial[sender],
-        $sformatf("%s: DUT takes word %0d of tile %0d, expected word %0d",
-                  name, tag.serial, sender, dut_next_serial[sender]));
-      dut_next_serial[sender] = tag.serial + 1;
+      if (dut_seen[sender].exists(tag.serial)) begin
+        bench_log::fail($sformatf("%s: DUT takes word %0d of tile %0d a second time", name, tag.serial, sender));
+      end
+      if (capture && (tag.serial < dut_last_capture[sender])) begin
+        bench_log::fail($sformatf("%s: DUT captures word %0d of tile %0d after word %0d",
+                                  name, tag.serial, sender, dut_last_capture[sender]));
+      end
+      if (capture) begin
+        for (int earlier = dut_last_capture[sender] + 1; earlier < tag.serial; earlier++) begin
+          if (!dut_seen[sender].exists(earlier)) begin
+            bench_log::fail($sformatf("%s: DUT captures word %0d of tile %0d before word %0d",
+                                      name, tag.serial, sender, earlier));
+            break;
+          end
+        end
+        dut_last_capture[sender] = tag.serial;
+      end
+      dut_seen[sender][tag.serial] = 1'b1;
       dut_delivered[sender]++;
       if (capture) begin
         dut_fifo.push_back(data);

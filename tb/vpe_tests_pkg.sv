@@ -151,15 +151,17 @@ package vpe_tests_pkg;
       last_write[10] = -100;
       descriptor_count = 4;
 
-      // neighbours fill both receive FIFOs before the window
+      // Neighbours put two words in each receive FIFO before the window and
+      // then send one every eight cycles, as fast as the tile receives, so
+      // the FIFO never fills and never runs dry.
       row_sender    = (row.dut + 3) % TILES;
       column_sender = (column.dut + 5) % TILES;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 2; i++) begin
         row.tiles[row_sender].send(vector_value(0));
         column.tiles[column_sender].send(vector_value(0));
       end
       wait_start = cycle;
-      while (!((row.dut_captures >= 4) && (column.dut_captures >= 4)) && waiting(400, "receive FIFOs filled")) begin
+      while (!((row.dut_captures >= 2) && (column.dut_captures >= 2)) && waiting(400, "receive FIFOs filled")) begin
         tick();
       end
 
@@ -619,6 +621,7 @@ package vpe_tests_pkg;
       barrier.manual.push_back(cycle + 1);
       tick(2);
       barrier.automatic_release = 1'b1;
+      tick(30);
       bench_log::check(row.dut_refusals >= refusals + 2,
         $sformatf("a blocked receiver refuses the later words of the sender (%0d refusals)",
                   row.dut_refusals - refusals));
