@@ -310,7 +310,7 @@ package vpe_tests_pkg;
 
       // issue distances of the interface document, measured with barriers
       core.push(memory_only(M_SETA, 0, 0, 0));
-      load_vectors(0, 12, 0);
+      load_vectors(0, 16, 0);
       synchronize("operands loaded");
       expect_distance("load to FMA ra", memory_only(M_LD, 1, 0, 3), arith_only(A_FMA, 2, 1, 3, 4), 4);
       figure("load_to_use_cycles", real'(distance_seen));
@@ -366,7 +366,7 @@ package vpe_tests_pkg;
         int          imm;
         int          pick;
         for (int r = 0; r < 4; r++) begin
-          registers[r] = random.chance(8) ? 24 + random.below(8) : random.below(12);
+          registers[r] = random.chance(8) ? 16 + random.below(16) : random.below(16);
         end
         pick = random.below(100);
         if (pick < 35) begin
@@ -380,7 +380,7 @@ package vpe_tests_pkg;
         end else begin
           arith_op = A_NOP;
         end
-        v    = random.chance(15) ? registers[0] : random.below(12);
+        v    = random.chance(15) ? registers[0] : random.below(16);
         a    = 2 + random.below(6);
         pick = random.below(100);
         if (pick < 30) begin
@@ -422,7 +422,7 @@ package vpe_tests_pkg;
       core.push(memory_only(M_SETA, 0, 5, 16'h810F));
       core.push(memory_only(M_LD, 9, 5, -2));
       core.push(memory_only(M_LD, 8, 0, -1));
-      store_vectors(0, 12, 400);
+      store_vectors(0, 16, 400);
       synchronize("random bundles");
       check_words(0, 416, "random bundle results");
 
