@@ -119,9 +119,10 @@ module vpe_issue
   assign is_mul        = decode_arith_op == ARITH_MUL;
   assign is_add        = decode_arith_op == ARITH_ADD;
   assign is_arith      = is_fma | is_mul | is_add;
-  assign arith_illegal = decode_arith_op > ARITH_ADD;
+  assign arith_illegal = ~is_arith & (decode_arith_op != ARITH_NOP);
 
   // memory slot
+  logic is_memory_nop;
   logic is_ld;
   logic is_ldp;
   logic is_st;
@@ -136,6 +137,7 @@ module vpe_issue
   logic is_barrier;
   logic memory_illegal;
 
+  assign is_memory_nop  = decode_memory_op == MEM_NOP;
   assign is_ld          = decode_memory_op == MEM_LD;
   assign is_ldp         = decode_memory_op == MEM_LDP;
   assign is_st          = decode_memory_op == MEM_ST;
@@ -148,7 +150,9 @@ module vpe_issue
   assign is_dmaq        = decode_memory_op == MEM_DMAQ;
   assign is_dmawait     = decode_memory_op == MEM_DMAWAIT;
   assign is_barrier     = decode_memory_op == MEM_BARRIER;
-  assign memory_illegal = decode_memory_op > MEM_BARRIER;
+  assign memory_illegal = ~(is_memory_nop | is_ld | is_ldp | is_st | is_stp | is_seta
+                          | is_send_row | is_send_col | is_recv_row | is_recv_col
+                          | is_dmaq | is_dmawait | is_barrier);
 
   // register use
   logic reads_a;
