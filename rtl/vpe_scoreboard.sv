@@ -25,12 +25,11 @@ module vpe_scoreboard #(
   input  logic [4:0] memory_rd
 );
 
-  // The bundle in R blocks every read of its destinations, and enters the
-  // wait rows one cycle later. The issue enable therefore never reaches the
-  // scoreboard. Bit k of a row is set when a reader issuing k cycles from
-  // now would be too early. Operand rows cover ra, rb and v. Addend rows
-  // cover rc, whose arithmetic producers forward inside the lanes from
-  // distance 2 on.
+  // The bundle in R blocks every read of its destinations and enters the
+  // wait rows a cycle later, so the issue enable never reaches this unit.
+  // Bit k of a row is set when a reader issuing k cycles from now would be
+  // too early. Operand rows cover ra, rb and v, and addend rows cover rc,
+  // which the lanes forward from an arithmetic producer at distance 2.
   logic [2:0] operand_wait [ENTRIES];
   logic [1:0] addend_wait  [ENTRIES];
 

@@ -57,9 +57,9 @@ module vpe_skid_buffer #(
     head_data <= pop ? head_refill : head_hold;
   end
 
-  // The link never offers a bundle while the second entry is full, because
-  // in_ready is low then. So that entry loads whenever it is empty, and the
-  // pop does not reach its enables.
+  // No bundle is accepted while the second entry is full, because in_ready
+  // is low then. The entry therefore loads whenever it is empty, which keeps
+  // the pop off its enables.
   always_ff @(posedge clk) begin
     if (~second_valid) begin
       second_data <= in_data;

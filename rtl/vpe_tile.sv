@@ -90,7 +90,6 @@ module vpe_tile #(
 
   // scan
   input  logic         scan_en,
-  // Scan chains are stitched after synthesis, so scan_in has no load here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
