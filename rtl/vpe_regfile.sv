@@ -29,25 +29,19 @@ module vpe_regfile #(
   input  logic [127:0] memory_data
 );
 
-  // Entries at and above ENTRIES read as zero, so the read ports always see
-  // a 32-way array and stay plain mux trees.
-  logic [31:0][127:0] value;
+  logic [ENTRIES-1:0][127:0] value;
 
   // entries
-  for (genvar e = 0; e < 32; e++) begin : g_entry
-    if (e < ENTRIES) begin : g_present
-      vpe_regfile_entry u_entry (
-        .clk           (clk),
-        .scan_en       (scan_en),
-        .arith_enable  (arith_write & (arith_index == 5'(e))),
-        .arith_data    (arith_data),
-        .memory_enable (memory_write & (memory_index == 5'(e))),
-        .memory_data   (memory_data),
-        .value         (value[e])
-      );
-    end else begin : g_absent
-      assign value[e] = '0;
-    end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    vpe_regfile_entry u_entry (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .arith_enable  (arith_write & (arith_index == 5'(e))),
+      .arith_data    (arith_data),
+      .memory_enable (memory_write & (memory_index == 5'(e))),
+      .memory_data   (memory_data),
+      .value         (value[e])
+    );
   end
 
   // read ports with the load bypass
@@ -61,9 +55,37 @@ module vpe_regfile #(
   assign bypass_c = memory_write & (read_c_index == memory_index);
   assign bypass_v = memory_write & (read_v_index == memory_index);
 
-  assign read_a_data = bypass_a ? memory_data : value[read_a_index];
-  assign read_b_data = bypass_b ? memory_data : value[read_b_index];
-  assign read_c_data = bypass_c ? memory_data : value[read_c_index];
-  assign read_v_data = bypass_v ? memory_data : value[read_v_index];
+  // An index at or above ENTRIES selects no entry and reads as zero.
+  vpe_regfile_read #(.ENTRIES(ENTRIES)) u_read_a (
+    .index       (read_a_index),
+    .value       (value),
+    .bypass      (bypass_a),
+    .bypass_data (memory_data),
+    .data        (read_a_data)
+  );
+
+  vpe_regfile_read #(.ENTRIES(ENTRIES)) u_read_b (
+    .index       (read_b_index),
+    .value       (value),
+    .bypass      (bypass_b),
+    .bypass_data (memory_data),
+    .data        (read_b_data)
+  );
+
+  vpe_regfile_read #(.ENTRIES(ENTRIES)) u_read_c (
+    .index       (read_c_index),
+    .value       (value),
+    .bypass      (bypass_c),
+    .bypass_data (memory_data),
+    .data        (read_c_data)
+  );
+
+  vpe_regfile_read #(.ENTRIES(ENTRIES)) u_read_v (
+    .index       (read_v_index),
+    .value       (value),
+    .bypass      (bypass_v),
+    .bypass_data (memory_data),
+    .data        (read_v_data)
+  );
 
 endmodule
