@@ -1,0 +1,150 @@
+# =============================================================================
+# global_place.tcl : global placement and scan chain stitching
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_design 3_scan.odb
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Netlist clean-up and port buffers
+# =============================================================================
+
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+global_placement -timing_driven -routability_driven \
+  -density 0.55 -pad_left 1 -pad_right 1
+
+# =============================================================================
+# Bank input registers
+# =============================================================================
+
+# Every flop that drives a macro input, directly or through one inverter or
+# buffer, moves into the channel beside that macro, level with its pins. A
+# flop that drives both macros of a bank (row, enable, write) sits midway.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.5 * $dbu)}]
+set targets {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set pins_east [expr {[$macro getOrient] in {MY R180}}]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cells [list [$driver getInst]]
+    if {![string match SDFH* [[[lindex $cells 0] getMaster] getName]]} {
+      set input [[lindex $cells 0] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+      set cells [linsert $cells 0 [$driver getInst]]
+    }
+    set pin [$iterm getBBox]
+    set x [expr {$pins_east ? [$box xMax] + $reach : [$box xMin] - $reach}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach cell $cells {
+      dict lappend targets $cell [list $x $y]
+    }
+  }
+}
+foreach {cell points} $targets {
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+  $cell setPlacementStatus PLACED
+}
+utl::report "[dict size $targets] bank input cells moved into the channels"
+
+estimate_parasitics -placement
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# The flops are cut into eight stripes of equal count from south to north.
+# Chain i runs through stripe i from west to east, from scan_in[i] to
+# scan_out[i]. Each SI takes the previous flop's QN, so every chain inverts.
+set chain_count 8
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set total [llength $flops]
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Removes the cells that only fed the scan output when it was tied low.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+  }
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+  set stripe [lsort -integer -index 1 [lrange $flops $first $last]]
+
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach item $stripe {
+    set flop [lindex $item 0]
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[$flop getId]"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # The port keeps its buffer, whose input moves from the tie cell to the
+  # last flop of the chain.
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[$output getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set sink [[$driver getInst] findITerm A]
+  } else {
+    set sink $output
+  }
+  set tied [$sink getNet]
+  $sink disconnect
+  $sink connect $previous
+  remove_dead_driver $tied
+  utl::report "scan: chain $chain holds [llength $stripe] flops"
+}
+
+global_connect
+save_design 3_gpl.odb

@@ -1,0 +1,71 @@
+# =============================================================================
+# setup.tcl : libraries, parasitics and layers for every stage
+# =============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set project_dir  [file normalize [file join [file dirname [info script]] .. ..]]
+set pnr_dir      [file normalize [file join $project_dir $::env(PNR_DIR)]]
+set synth_dir    [file normalize [file join $project_dir $::env(SYNTH_DIR)]]
+set report_dir   $pnr_dir/reports
+
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $report_dir
+
+# =============================================================================
+# Liberty, SS corner
+# =============================================================================
+
+source $platform_dir/liberty_suppressions.tcl
+
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# =============================================================================
+# Design settings
+# =============================================================================
+
+proc design_settings {} {
+  global platform_dir project_dir
+
+  read_sdc $project_dir/flow/sdc/vpe_tile.sdc
+
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  # The platform gives M8 and M9 no resistance, and the grid checks stop on
+  # that. The values are the extraction rules'.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  # The platform's barred sizes, flops without a scan twin, and the clock
+  # gates, which the RTL places. SLVT stays out until its share is needed.
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* *_SL}]
+}
+
+proc load_design {name} {
+  global pnr_dir
+  read_db $pnr_dir/$name
+  design_settings
+}
+
+# The database records its stage (floorplan, pins, pdn, scan, gpl, place),
+# so the floorplan check knows whether cells are legalized yet.
+proc save_design {name} {
+  global pnr_dir
+  set block [ord::get_db_block]
+  regexp {^\d+_([a-z]+)} $name -> stage
+  set property [odb::dbStringProperty_find $block flow_stage]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block flow_stage $stage
+  } else {
+    $property setValue $stage
+  }
+  write_db $pnr_dir/$name
+}
