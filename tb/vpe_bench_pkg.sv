@@ -341,7 +341,7 @@ package vpe_bench_pkg;
       tick(CONFIG_WINDOW + 2);
     endtask
 
-    task program_done(string what, int limit = 20000);
+    task program_done(string what, int limit = 4000);
         wait_start = cycle;
         while (!((core.bundles.size() == 0) && (model.pending.size() == 0)) && waiting(limit, what)) begin
           tick();
@@ -349,7 +349,7 @@ package vpe_bench_pkg;
     endtask
 
     // run a BARRIER through and wait until every bundle so far has issued
-    task synchronize(string what, int limit = 20000);
+    task synchronize(string what, int limit = 4000);
       core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_BARRIER, 0, 0, 0)));
       wait_start = cycle;
       while (!((core.bundles.size() == 0) && (model.pending.size() == 0) && (model.barrier_index.size() == 0)
@@ -359,7 +359,7 @@ package vpe_bench_pkg;
     endtask
 
     // all DMA transfers retired and nothing left on the network
-    task dma_drain(string what, int limit = 20000);
+    task dma_drain(string what, int limit = 4000);
       core.push(bundle(arith(A_NOP, 0, 0, 0, 0), mem(M_DMAWAIT, 0, 0, 0)));
       synchronize(what, limit);
       wait_start = cycle;
@@ -464,16 +464,15 @@ package vpe_bench_pkg;
     // end of run
     // ===========================================================================
 
-    task finish_run();
-        if (bench_log::errors == 0) begin
+    function void finish_run();
+      if (bench_log::errors == 0) begin
         $display("BENCH PASS %s, %0d cycles, %0d checks", test, cycle, bench_log::checks);
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL %s, %0d failures", test, bench_log::errors);
       end
       $finish;
-    endtask
-
+    endfunction
 
     function new(virtual vpe_tile_if bus);
       logic [63:0] seed;
@@ -550,9 +549,10 @@ package vpe_bench_pkg;
       if (trace && (cycle == wait_start)) begin
         bench_log::note({"waiting for ", what});
       end
+      // A wait that runs out ends the run, since every later step depends on it.
       if (cycle - wait_start > limit) begin
         bench_log::fail({"timeout: ", what});
-        return 1'b0;
+        finish_run();
       end
       return 1'b1;
     endfunction
