@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/vpe_tile.toml
 SIGNOFF_J  ?= 8
 
-.PHONY: all bench ci ci-bench ci-flow model signoff checks clean
+.PHONY: all bench ci ci-bench ci-checks model reset-xcheck clean
 
 all: place
 
@@ -21,9 +21,24 @@ ci-bench:
 model:
 	$(MAKE) -C model
 
-# continuous integration
+# four-state reset check of the RTL in Icarus
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# continuous integration: the bench with mutants beside the flow through
+# global placement, then the early sign-off of the placed database
 ci:
 	bash .ci/run
+
+ci-checks:
+	@mkdir -p build/ci && rm -f build/ci/bench.rc
+	@( $(MAKE) --no-print-directory ci-bench > build/ci/bench.log 2>&1; echo $$? > build/ci/bench.rc ) &
+	$(MAKE) --no-print-directory flow_ci
+	signoff run $(CONFIG) --early build/pnr/3_gpl.odb -j 4 --out build/signoff/early
+	$(MAKE) --no-print-directory reset-xcheck
+	@while [ ! -f build/ci/bench.rc ]; do sleep 5; done
+	@tail -n 40 build/ci/bench.log
+	@test "$$(cat build/ci/bench.rc)" = 0
 
 clean:
 	rm -rf build/*
