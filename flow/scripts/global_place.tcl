@@ -22,19 +22,54 @@ global_placement -timing_driven -routability_driven \
   -density 0.55 -pad_left 1 -pad_right 1
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+
+# Each port buffer on the west and east edges moves next to its pin, so the
+# port net stays short and the buffer, not the neighbour's driver, carries the
+# wire into the tile. North and south pins lie over the macro rows, and their
+# buffers stay where global placement put them.
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set inset [expr {round(0.5 * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[$pin xMax] <= [$core xMin]} {
+    set x [expr {[$core xMin] + $inset}]
+  } elseif {[$pin xMin] >= [$core xMax]} {
+    set x [expr {[$core xMax] - $inset - [[$buffer getMaster] getWidth]}]
+  } else {
+    continue
+  }
+  $buffer setLocation $x $y
+  incr moved
+}
+utl::report "$moved port buffers moved to their pins"
+
+# =============================================================================
 # Bank input registers
 # =============================================================================
 
 # Every flop that drives a macro input, directly or through one inverter or
-# buffer, moves into the channel beside that macro, level with its pins. A
-# flop that drives both macros of a bank (row, enable, write) sits midway.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.5 * $dbu)}]
+# buffer, moves into the channel beside that macro. The cells keep the order
+# of their pins but are packed into the end of the channel nearest the band,
+# because the path into them (A) is critical and the path out (M) has a whole
+# cycle. A flop that drives both macros of a bank (row, enable, write) sits
+# midway.
+set reach   [expr {round(3.0 * $dbu)}]
+set packing 0.3
 set targets {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
   set pins_east [expr {[$macro getOrient] in {MY R180}}]
+  set band_end [expr {[$macro getOrient] in {MX R180} ? [$box yMin] : [$box yMax]}]
   foreach iterm [$macro getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
@@ -49,7 +84,7 @@ foreach macro [$block getInsts] {
     }
     set pin [$iterm getBBox]
     set x [expr {$pins_east ? [$box xMax] + $reach : [$box xMin] - $reach}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set y [expr {round($band_end + $packing * (([$pin yMin] + [$pin yMax]) / 2 - $band_end))}]
     foreach cell $cells {
       dict lappend targets $cell [list $x $y]
     }

@@ -37,7 +37,8 @@ report_design_area                  >> $timing_report
 # =============================================================================
 
 report_group "worst paths" -group_path_count 10
-report_group "lanes, accumulate loop" -from [get_cells u_lane*] -to [get_cells u_lane*]
+report_group "lanes, E3 align into the E4 registers" -to [get_cells u_lane*.e4_*]
+report_group "lanes, E4 add and round from the E4 registers" -from [get_cells u_lane*.e4_*]
 report_group "barrier release into issue" -from [get_ports barrier_release]
 report_group "bank select in A" -to [get_cells *u_bank*]
 report_group "macro output through the crossbar in X" -from [get_cells *u_macro]
@@ -49,8 +50,9 @@ report_group "ports, outputs" -to [all_outputs]
 # Congestion
 # =============================================================================
 
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_place.rpt \
-  > $report_dir/global_route_place.txt
+utl::teeFileBegin $report_dir/global_route_place.txt
+global_route -allow_congestion -congestion_report_file $report_dir/congestion_place.rpt
+utl::teeFileEnd
 
 # =============================================================================
 # Pictures
