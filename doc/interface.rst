@@ -299,8 +299,8 @@ an older buffer is still being filled.
 3.3 Reply tags
 --------------
 
-Each of the 8 queue slots has an epoch bit that toggles each time the slot is
-reused. A READ carries in ``data[31:0]`` the reply address, and a FENCE the
+Each of the 8 queue slots has an epoch bit. It is 0 on the slot's first use
+after reset and toggles each time the slot is reused. A READ carries in ``data[31:0]`` the reply address, and a FENCE the
 acknowledge address, built as below, with the tile's NODE in bits 31:20.
 
 =========== ==========================================

@@ -266,7 +266,9 @@ module vpe_dma (
         busy[i]       <= 1'b0;
         started[i]    <= 1'b0;
         put[i]        <= 1'b0;
-        epoch[i]      <= 1'b0;
+        // The epoch toggles as a slot is written, so a reset value of 1
+        // gives epoch 0 on the slot's first use.
+        epoch[i]      <= 1'b1;
         all_sent[i]   <= 1'b0;
         fence_sent[i] <= 1'b0;
         acked[i]      <= 1'b0;
