@@ -450,9 +450,15 @@ bit without capturing.
 A sender whose oldest word has waited 8 cycles sets ``resv`` on the next busy
 slot that it forwards without a reservation, and from then on it injects only
 into empty reserved slots. The owner of a reserved word frees it as an empty
-reserved slot, which only a sender with a reservation of its own may take. A
-lone sender keeps one word a cycle, and a sender behind a busy neighbour gets
-a slot within two laps of its reservation.
+reserved slot with ``hops`` set to 7, and every tap decrements ``hops`` as it
+does for a word. The first sender with a reservation of its own that the slot
+passes takes it. A sender that lets an empty reserved slot pass without taking
+it, because one of its own words is on a second lap, gives up its
+reservation. An empty reserved slot that comes back untaken to the tile that
+freed it (``hops`` of 0 there) is free again. Reservations therefore never
+outlive a lap, and a tile reset with a reservation pending leaves no slot
+reserved for good. A lone sender keeps one word a cycle, and a sender behind a
+busy neighbour gets a slot once the reserved word has completed its lap.
 
 6.5 Flow control
 ----------------
