@@ -44,3 +44,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# =============================================================================
+# Ring return paths
+# =============================================================================
+
+# The return paths close each ring through the tiles of a row or column and
+# abut like the forward rings, so they carry the ring budgets.
+[[timing.port]]
+name      = ["row_wrap_in_*", "col_wrap_in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.42]
+
+[[timing.port]]
+name      = ["row_wrap_out_*", "col_wrap_out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.721]
