@@ -429,9 +429,13 @@ package vpe_ring_pkg;
             tile.on_second_lap.delete(tag.serial);
             tile.second_lap--;
           end
-          result     = empty_word(word.resv);
-          result_tag = NO_TAG;
-          free       = !word.resv;
+          result        = empty_word(word.resv);
+          result_tag    = NO_TAG;
+          free          = !word.resv;
+          free_reserved = word.resv;
+          if (word.resv) begin
+            result.hops = 3'd7;
+          end
         end else begin
           result.hops = 3'd7;
           if (!tile.on_second_lap.exists(tag.serial)) begin
@@ -439,13 +443,15 @@ package vpe_ring_pkg;
             tile.second_lap++;
           end
         end
+      end else if (word.resv && (word.hops != 3'd0)) begin
+        result_tag    = NO_TAG;
+        result.hops   = word.hops - 3'd1;
+        free_reserved = 1'b1;
       end else begin
+        // an empty reserved slot back at the tile that freed it is free again
+        result     = empty_word(1'b0);
         result_tag = NO_TAG;
-        if (word.resv) begin
-          free_reserved = 1'b1;
-        end else begin
-          free = 1'b1;
-        end
+        free       = 1'b1;
       end
 
       // injection
@@ -465,6 +471,9 @@ package vpe_ring_pkg;
           tile.holds_reservation = 1'b0;
         end
         sent[tile.position].push_back(result.data);
+      end else if (free_reserved && tile.holds_reservation) begin
+        // passed for a word on a second lap
+        tile.holds_reservation = 1'b0;
       end
     endfunction
 
@@ -523,6 +532,7 @@ package vpe_ring_pkg;
       int         slot;
       bit         free;
       bit         free_reserved;
+      logic [2:0] reserved_hops;
       string      where;
       word          = in_previous;
       tag           = in_previous_tag;
@@ -530,6 +540,7 @@ package vpe_ring_pkg;
       out_tag       = NO_TAG;
       free          = 1'b0;
       free_reserved = 1'b0;
+      reserved_hops = 3'd0;
       where         = $sformatf("%s: tap in %s, out %s", name, word_text(word), word_text(out));
 
       if (dut_holds_reservation && (mode_previous != TAP_RESET)
@@ -583,14 +594,9 @@ package vpe_ring_pkg;
             dut_on_second_lap.delete(tag.serial);
             dut_second_lap--;
           end
-          if (word.resv) begin
-            if (out.valid || !out.resv) begin
-              bench_log::fail({where, ", the owner of a reserved word must free it as an empty reserved slot"});
-            end
-            dut_injection_run = 0;
-            return;
-          end
-          free = 1'b1;
+          free_reserved = word.resv;
+          free          = !word.resv;
+          reserved_hops = 3'd7;
         end else begin
           out_tag = tag;
           if (!(out.valid && (out.hops == 3'd7) && (out.got == word.got) && (out.data == word.data))) begin
@@ -609,8 +615,9 @@ package vpe_ring_pkg;
           end
           return;
         end
-      end else if (word.resv) begin
+      end else if (word.resv && (word.hops != 3'd0)) begin
         free_reserved = 1'b1;
+        reserved_hops = word.hops - 3'd1;
       end else begin
         free = 1'b1;
       end
@@ -619,7 +626,17 @@ package vpe_ring_pkg;
       if (!out.valid) begin
         if (out.resv != free_reserved) begin
           bench_log::fail({where, free_reserved ? ", an empty reserved slot lost its reservation"
-                                                : ", a free slot came out reserved"});
+                           : word.resv ? ", an empty reserved slot back at the tile that freed it must be free"
+                                       : ", a free slot came out reserved"});
+        end
+        if (free_reserved && (out.hops != reserved_hops)) begin
+          bench_log::fail($sformatf("%s, an empty reserved slot must leave with hops %0d", where, reserved_hops));
+        end
+        if (free_reserved && dut_holds_reservation) begin
+          if ((dut_second_lap == 0) && (mode_previous == TAP_NORMAL)) begin
+            bench_log::fail({where, ", the DUT holds a reservation and lets an empty reserved slot pass"});
+          end
+          dut_holds_reservation = 1'b0;
         end
         dut_injection_run = 0;
         return;
