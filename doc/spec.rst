@@ -222,7 +222,7 @@ question                                            decision
 =================================================== ================================================
 how a receiver recognizes the word it refused        by slot, from the cycle count modulo the lap
 when a sender may inject after a refusal             only once no own word is on a second lap
-what frees an empty reserved slot                    only a sender with its own reservation takes it
+what frees an empty reserved slot                    a reserver takes it, else it is free after a lap
 what a reset tile does with its own returning words  frees complete ones, re-sends incomplete ones
 =================================================== ================================================
 

@@ -150,8 +150,12 @@ module vpe_dma (
   logic fence_push;
   logic beat_done;
   logic last_beat;
+  logic finishing;
 
-  assign start      = ~active & busy[start_pointer] & ~started[start_pointer];
+  // The next transfer starts in the cycle of the last READ or the FENCE of
+  // the running one, so back-to-back transfers leave no idle cycle.
+  assign finishing  = (beat_done & last_beat & ~run_put) | fence_push;
+  assign start      = (~active | finishing) & busy[start_pointer] & ~started[start_pointer];
   assign get_push   = active & ~run_put & request_space & ~put_in_flight;
   assign fence_push = active & fence_due & request_space & ~put_in_flight;
   assign beat_done  = get_push | put_win;
@@ -165,14 +169,19 @@ module vpe_dma (
     if (!core_run) begin
       active    <= 1'b0;
       fence_due <= 1'b0;
-    end else if (start) begin
-      active <= 1'b1;
-    end else if (fence_push) begin
-      active    <= 1'b0;
-      fence_due <= 1'b0;
-    end else if (beat_done & last_beat) begin
-      active    <= run_put;
-      fence_due <= run_put;
+    end else begin
+      if (start) begin
+        active <= 1'b1;
+      end else if (fence_push) begin
+        active <= 1'b0;
+      end else if (beat_done & last_beat) begin
+        active <= run_put;
+      end
+      if (start | fence_push) begin
+        fence_due <= 1'b0;
+      end else if (beat_done & last_beat) begin
+        fence_due <= run_put;
+      end
     end
   end
 

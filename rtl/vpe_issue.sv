@@ -232,8 +232,10 @@ module vpe_issue
     end
   end
 
-  assign row_send_full = row_send_credits <= 3'(memory_send_row);
-  assign col_send_full = col_send_credits <= 3'(memory_send_col);
+  // A credit returned this cycle counts at once, so four entries cover the
+  // four cycles from issue to injection and sends keep one a cycle.
+  assign row_send_full = (row_send_credits + 3'(row_send_taken)) <= 3'(memory_send_row);
+  assign col_send_full = (col_send_credits + 3'(col_send_taken)) <= 3'(memory_send_col);
 
   // unclaimed receive words
   logic [2:0] row_recv_words;
