@@ -121,7 +121,7 @@ A bundle holds an arithmetic slot in bits 31:0 and a memory slot in bits
 63:32. The two slots of a bundle issue together in one cycle, and bundles
 issue in the order they were accepted. A bundle that has issued is never
 stopped. Register fields are five bits wide, and a register number at or
-above the number of entries (16) reads as zero and is never written.
+above the number of entries (12) reads as zero and is never written.
 
 2.1 Arithmetic slot
 -------------------

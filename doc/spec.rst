@@ -13,7 +13,7 @@ vpe_tile specification
 cluster holds 64 tiles in an 8 x 8 grid of abutted tiles, and the chip holds
 six clusters. Each tile takes decoded two-slot bundles from the RV32 control
 core of its row and issues, in order, one arithmetic and one memory or
-transfer operation each cycle. It holds a register file of 16 entries of 128
+transfer operation each cycle. It holds a register file of 12 entries of 128
 bits in flip-flops, four lanes of BF16 multiply and FP32 add, a 32 KB local
 store of 16 SRAM macros behind a two-port crossbar, a DMA engine with an
 8-entry queue of two-dimensional strided transfers, lossless row and column
@@ -39,7 +39,7 @@ clock                  ``clk``
 reset                  ``rst_n``, active low, synchronous
 modes                  ``func`` (1,176 ps), ``shift`` (10 ns)
 SRAM macro             ``fakeram_256x64``, 16 instances
-register-file size     parameter ``ENTRIES``, 16 (12 to 20 allowed)
+register-file size     parameter ``ENTRIES``, 12 (12 to 20 allowed)
 ====================== ==========================================
 
 1.2 Throughput and latency
@@ -69,30 +69,47 @@ the rest of the tile.
 2 Units
 =======
 
-The tile is divided into the units below. The cell counts are estimates
-after scan, clock tree, hold and repair, and section 7 compares them with the
-placed counts.
+2.1 Partition
+-------------
+
+The tile is divided into the units below. The cell counts come from trial
+syntheses of each unit on its own (the memory side before technology
+mapping), so they leave out the buffers that mapping of the whole tile adds
+(6,716 at its first synthesis) and do not add up to its count.
 
 ================== ===================================================== ========
 unit               contents                                              cells
 ================== ===================================================== ========
 issue              link skid buffer, decode, scoreboard, barrier,          1,500
                    address registers
-register file      16 x 128 flip-flops, one clock gate an entry, four     11,000
-                   read ports with bypass, two write ports
-lanes (4)          BF16 multiply, two-stage FP32 add                       8,000
+register file      12 x 128 flip-flops, one clock gate an entry, four      8,800
+                   one-hot read ports with bypass, two write ports
+lanes (4)          BF16 multiply, two-stage FP32 add, addend snoop        15,200
 memory pipeline    A, M, X and W control of the memory slot                  500
-local store        8 banks of two macros, bank input registers,            6,000
-                   two-port crossbar
-DMA                8-entry queue, address generators, reply tags           4,000
-network port       input and output registers by class, configuration     2,000
+local store, DMA,  8 banks of two macros, bank input registers,           17,000
+network port       crossbar, 8-entry DMA queue, class buffers and
+                   output queues, configuration
 rings (2)          tap, injection, 4-entry send buffer, 4-entry            4,200
-                   receive FIFO, return-path register
-return channel     288 flip-flops                                            600
-clock tree, hold,                                                          8,400
-repair
-total                                                                    about 46,000
+                   receive FIFO
+ring return paths, 568 feed-through flip-flops                             1,100
+return channel
 ================== ===================================================== ========
+
+2.2 Size
+--------
+
+The plan estimated about 44,000 cells after scan, clock tree, hold and repair
+at 16 entries, and the requirement asks for about 50,000. The first synthesis
+of the full tile at 16 entries gave 72,152 cells and the placed tile 72,432
+before the clock tree. The lanes (15,200 against 8,000 planned) and the
+memory side (17,000 against 11,000) are the main differences: the lanes carry
+a compound adder and a parallel normalizer to close E3 and E4 at SS, and the
+network port keeps four-entry output queues in each class for full rate.
+The register-file size is the only free parameter, so it is set to 12, the
+nearest to 50,000 in the accepted range, which removes about 3,000 cells.
+The planned size is corrected to about 75,000 placed cells after the clock
+tree and hold repair, within the specification's ceiling of 100,000. No logic
+was added or removed to reach a size.
 
 3 Pipeline
 ==========

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module vpe_tile #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   // clock and reset
   input  logic         clk,

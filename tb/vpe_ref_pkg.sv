@@ -208,7 +208,7 @@ package vpe_ref_pkg;
     int            network_written_cycle[$];
 
     function new(ring_model row, ring_model column);
-      this.entries = 16;
+      this.entries = 12;
       this.row     = row;
       this.column  = column;
       for (int i = 0; i < 32; i++) begin
