@@ -483,7 +483,8 @@ cycle                     behaviour
 ========================= ===================================================
 t + 2 to u + 2            ``issue_ready``, ``net_in_ready`` and
                           ``net_in_rsp_ready`` are low
-ends of t + 2 to u + 2    control state, registers and queues are cleared
+ends of t + 2 to u + 2    control state, address registers, configuration
+                          registers and queues are cleared to 0
 u + 3                     the ports accept transfers again
 ========================= ===================================================
 
