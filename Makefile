@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/vpe_tile.toml
 SIGNOFF_J  ?= 8
 
-.PHONY: all bench ci ci-bench ci-checks model reset-xcheck clean
+.PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest clean
 
 all: place
 
@@ -21,9 +21,16 @@ ci-bench:
 model:
 	$(MAKE) -C model
 
-# four-state reset check of the RTL in Icarus
+# four-state reset check of the RTL in Icarus, and its failure on a copy
+# whose barrier_arrive keeps no reset
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+reset-xcheck-selftest:
+	rm -rf build/checks/xbad && mkdir -p build/checks/xbad
+	cp -r rtl build/checks/xbad/rtl
+	patch -s -p1 -d build/checks/xbad < tests/cases/xcheck_lost_barrier_reset.patch
+	! scripts/reset_xcheck.sh build/checks/xbad build/checks/xbad/work
 
 # continuous integration: the bench with mutants beside the flow through
 # global placement, then the early sign-off of the placed database
@@ -35,7 +42,7 @@ ci-checks:
 	@( $(MAKE) --no-print-directory ci-bench > build/ci/bench.log 2>&1; echo $$? > build/ci/bench.rc ) &
 	$(MAKE) --no-print-directory flow_ci
 	signoff run $(CONFIG) --early build/pnr/3_gpl.odb -j 4 --out build/signoff/early
-	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
 	@while [ ! -f build/ci/bench.rc ]; do sleep 5; done
 	@tail -n 40 build/ci/bench.log
 	@test "$$(cat build/ci/bench.rc)" = 0
