@@ -18,8 +18,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Global placement
 # =============================================================================
 
-global_placement -timing_driven -routability_driven \
-  -density 0.55 -pad_left 1 -pad_right 1
+# Routability-driven placement was tried and left out: six rounds took eight
+# minutes and moved the estimated congestion only from 1.21 to 1.19, while
+# the global router finds no overflow at 28% usage.
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # =============================================================================
 # Port buffers
@@ -56,12 +58,12 @@ utl::report "$moved port buffers moved to their pins"
 # Bank input registers
 # =============================================================================
 
-# Every flop that drives a macro input, directly or through one inverter or
-# buffer, moves into the channel beside that macro. The cells keep the order
-# of their pins but are packed into the end of the channel nearest the band,
-# because the path into them (A) is critical and the path out (M) has a whole
-# cycle. A flop that drives both macros of a bank (row, enable, write) sits
-# midway.
+# Every flop that drives a macro input, directly or through inverters and
+# buffers, moves with those cells into the channel beside that macro. The
+# cells keep the order of their pins but are packed into the end of the
+# channel nearest the band, because the path into them (A) is critical and
+# the path out (M) has a whole cycle. A flop that drives both macros of a
+# bank (row, enable, write) sits midway.
 set reach   [expr {round(3.0 * $dbu)}]
 set packing 0.3
 set targets {}
@@ -72,16 +74,19 @@ foreach macro [$block getInsts] {
   set band_end [expr {[$macro getOrient] in {MX R180} ? [$box yMin] : [$box yMax]}]
   foreach iterm [$macro getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set cells [list [$driver getInst]]
-    if {![string match SDFH* [[[lindex $cells 0] getMaster] getName]]} {
-      set input [[lindex $cells 0] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
-      set cells [linsert $cells 0 [$driver getInst]]
+    set cells {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set kind [[$cell getMaster] getName]
+      if {![regexp {^(SDFH|BUF|INV)} $kind]} break
+      lappend cells $cell
+      if {[string match SDFH* $kind]} break
+      set net [[$cell findITerm A] getNet]
     }
+    if {![llength $cells] || ![string match SDFH* [[[lindex $cells end] getMaster] getName]]} continue
     set pin [$iterm getBBox]
     set x [expr {$pins_east ? [$box xMax] + $reach : [$box xMin] - $reach}]
     set y [expr {round($band_end + $packing * (([$pin yMin] + [$pin yMax]) / 2 - $band_end))}]

@@ -50,8 +50,11 @@ report_group "ports, outputs" -to [all_outputs]
 # Congestion
 # =============================================================================
 
+# The clock is not built yet, and its one net of some ten thousand pins held
+# the router for over half an hour, so it is left out.
 utl::teeFileBegin $report_dir/global_route_place.txt
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_place.rpt
+global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \
+  -congestion_report_file $report_dir/congestion_place.rpt
 utl::teeFileEnd
 
 # =============================================================================
@@ -66,5 +69,7 @@ if {[ord::openroad_gui_compiled] && [gui::enabled]} {
   save_image -area [list 0 0 $die $die] -width 1000 $report_dir/placement.png
 
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing rebuild
+  gui::set_heatmap Routing ShowLegend 1
   save_image -area [list 0 0 $die $die] -width 1000 $report_dir/congestion.png
 }
