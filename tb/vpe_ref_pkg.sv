@@ -154,7 +154,6 @@ package vpe_ref_pkg;
     logic [127:0]  vector[32];
     bit            vector_known[32];
     logic [14:0]   address[8];
-    bit            address_known[8];
     logic [127:0]  store[WORDS];
     bit            store_known[WORDS];
     int            store_written[WORDS];
@@ -217,7 +216,6 @@ package vpe_ref_pkg;
       end
       for (int i = 0; i < 8; i++) begin
         address[i]       = '0;
-        address_known[i] = 1'b0;
         epoch[i]         = 1'b0;
         slots[i]         = '{default: 0};
       end
@@ -272,7 +270,7 @@ package vpe_ref_pkg;
       for (int i = 0; i < 8; i++) begin
         slots[i]         = '{default: 0};
         epoch[i]         = 1'b0;
-        address_known[i] = 1'b0;
+        address[i]       = '0;
       end
       allocate_slot = 0;
       retire_slot   = 0;
@@ -536,24 +534,20 @@ package vpe_ref_pkg;
         M_NOP: ;
         M_LD, M_LDP: begin
           byte_address = (mem_op == M_LD) ? address[a] + offset : address[a];
-          require_address(a, entry);
-          write_vector(v, store[byte_address[14:4]], store_known[byte_address[14:4]] && address_known[a],
-                       entry.index);
+          write_vector(v, store[byte_address[14:4]], store_known[byte_address[14:4]], entry.index);
           if (mem_op == M_LDP) begin
             address[a] = address[a] + offset;
           end
         end
         M_ST, M_STP: begin
           byte_address = (mem_op == M_ST) ? address[a] + offset : address[a];
-          require_address(a, entry);
           write_store(int'(byte_address[14:4]), v_value, v_known, entry.index, now);
           if (mem_op == M_STP) begin
             address[a] = address[a] + offset;
           end
         end
         M_SETA: begin
-          address[a]       = {imm[14:4], 4'd0};
-          address_known[a] = 1'b1;
+          address[a] = {imm[14:4], 4'd0};
         end
         M_SENDR: row.expect_send(v_value, v_known, now);
         M_SENDC: column.expect_send(v_value, v_known, now);
@@ -580,13 +574,6 @@ package vpe_ref_pkg;
         end
       endcase
       return 1'b1;
-    endfunction
-
-    function void require_address(int a, bundle_entry_t entry);
-      if (!address_known[a]) begin
-        bench_log::fail($sformatf("bench stimulus: bundle %0d uses address register %0d before a SETA",
-                                  entry.index, a));
-      end
     endfunction
 
     // ========================================================================

@@ -1302,9 +1302,13 @@ package vpe_tests_pkg;
       configure(2'b11);
       for (int w = 0; w < 16; w++) begin
         store_write(w, vector_value(0));
+        store_write(64 + w, vector_value(0));
       end
       network_drain("reset words");
       load_vectors(0, 12, 0);
+      for (int a = 0; a < 8; a++) begin
+        core.push(memory_only(M_SETA, 0, a, 16 * (600 + 37 * a)));
+      end
       synchronize("reset start");
 
       // issue link busy and stalled, with a store in the first cycle after
@@ -1317,6 +1321,18 @@ package vpe_tests_pkg;
         register_read(r);
       end
       network_drain("registers cleared by the reset");
+
+      // address registers cleared: every one addresses word 0 plus its offset
+      for (int a = 0; a < 8; a++) begin
+        core.push(memory_only(M_ST, 6 + a % 6, a, 64 + 2 * a));
+      end
+      for (int a = 0; a < 8; a++) begin
+        core.push(memory_only(M_LD, a, a, a + 1));
+      end
+      store_vectors(0, 8, 80);
+      synchronize("address registers after the reset");
+      check_words(64, 24, "accesses through cleared address registers");
+
       core.push(memory_only(M_SETA, 0, 0, 16 * 40));
       core.push(memory_only(M_ST, 11, 0, 0));
       configure(2'b11);
