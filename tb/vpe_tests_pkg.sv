@@ -58,6 +58,53 @@ package vpe_tests_pkg;
       return value;
     endfunction
 
+    // y is -x moved by 2^k to 2^(k+1) - 1 units in the last place, so the
+    // exact sum x + y keeps about k + 1 bits and needs a long left shift.
+    function void cancel_pair(int k, output logic [31:0] x, output logic [31:0] y);
+      logic [63:0] bits;
+      logic [30:0] distance;
+      bits     = random.next();
+      x        = {bits[0], 8'(100 + random.below(50)), bits[31:9]};
+      distance = 31'((1 << k) + random.below(1 << k));
+      y        = {!x[31], bits[1] ? x[30:0] + distance : x[30:0] - distance};
+    endfunction
+
+    // y lies d binades below x. The bits of y that alignment shifts out are
+    // random (pattern 0), the round bit alone (1), guard and round bits (2),
+    // the round bit over random bits (3), or zero (4). Patterns 1 to 3
+    // subtract from an x just above a power of two, so the result shifts
+    // left by one and its rounding hangs on those bits.
+    function void align_pair(int d, int pattern, output logic [31:0] x, output logic [31:0] y);
+      logic [63:0] bits;
+      logic [23:0] significand;
+      logic [23:0] guard;
+      logic [23:0] round;
+      logic [23:0] below;
+      logic [7:0]  exponent;
+      bits        = random.next();
+      exponent    = 8'(100 + random.below(50));
+      significand = {1'b1, bits[22:0]};
+      guard       = (d >= 1) ? 24'd1 << (d - 1) : 24'd0;
+      round       = (d >= 2) ? 24'd1 << (d - 2) : 24'd0;
+      below       = (d >= 2) ? round - 24'd1 : 24'd0;
+      significand = significand & ~(guard | round | below);
+      case (pattern)
+        0: significand = significand | (24'(bits[63:40]) & (guard | round | below));
+        1: significand = significand | round;
+        2: significand = significand | guard | round;
+        3: significand = significand | round | (24'(bits[63:40]) & below);
+        default: ;
+      endcase
+      x        = random.next();
+      x[30:23] = exponent;
+      if (pattern inside {[1:3]}) begin
+        x[22:0] = (d < 23) ? 23'(random.below(1 << (23 - d))) : 23'd0;
+        y       = {!x[31], exponent - 8'(d), significand[22:0]};
+      end else begin
+        y = {bits[23], exponent - 8'(d), significand[22:0]};
+      end
+    endfunction
+
     function logic [127:0] vector_value(int kind);
       logic [127:0] value;
       for (int lane = 0; lane < 4; lane++) begin
@@ -425,6 +472,45 @@ package vpe_tests_pkg;
       store_vectors(0, 16, 400);
       synchronize("random bundles");
       check_words(0, 416, "random bundle results");
+
+      // adder corners on every lane: cancellation by 0 to 23 leading bits,
+      // and alignment by 0 to 27 bits with each pattern of shifted-out bits
+      for (int n = 0; n < 188; n++) begin
+        logic [127:0] x;
+        logic [127:0] y;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (n < 48) begin
+            cancel_pair((n + 6 * lane) % 24, x[32*lane +: 32], y[32*lane +: 32]);
+          end else begin
+            align_pair((n - 48 + 7 * lane) % 28, ((n - 48) / 28 + lane) % 5,
+                       x[32*lane +: 32], y[32*lane +: 32]);
+          end
+        end
+        store_write(1024 + n, x);
+        store_write(1224 + n, y);
+      end
+      network_drain("adder operands");
+      core.push(memory_only(M_SETA, 0, 2, 16 * 1024));
+      core.push(memory_only(M_SETA, 0, 3, 16 * 1224));
+      core.push(memory_only(M_SETA, 0, 4, 16 * 1424));
+      for (int n = 0; n < 188; n += 4) begin
+        for (int i = 0; i < 4; i++) begin
+          core.push(memory_only(M_LDP, i, 2, 1));
+          core.push(memory_only(M_LDP, 4 + i, 3, 1));
+        end
+        for (int i = 0; i < 4; i++) begin
+          if ((n / 4) % 2 == 0) begin
+            core.push(arith_only(A_ADD, 8 + i, i, 0, 4 + i));
+          end else begin
+            core.push(arith_only(A_ADD, 8 + i, 4 + i, 0, i));
+          end
+        end
+        for (int i = 0; i < 4; i++) begin
+          core.push(memory_only(M_STP, 8 + i, 4, 1));
+        end
+      end
+      synchronize("adder corners");
+      check_words(1424, 188, "adder corner sums");
 
       // illegal operations leave only the flag
       check_errors("illegal operations");
