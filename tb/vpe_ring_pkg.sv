@@ -25,6 +25,11 @@ package vpe_ring_pkg;
   localparam logic [6:0] GOT_ALL   = 7'h7F;
   localparam word_tag_t  NO_TAG    = '{sender: -1, serial: -1};
 
+  // The reservation check times a DUT word's wait only when the send issued
+  // at least this long before the word became the oldest, so the word is
+  // surely in the send buffer by then.
+  localparam int         BUFFER_DELAY = 8;
+
   typedef enum int {TAP_NORMAL, TAP_RESET, TAP_EITHER} tap_mode_e;
 
   function automatic ring_word_t empty_word(input logic reserved);
@@ -180,6 +185,7 @@ package vpe_ring_pkg;
     bit           dut_on_second_lap[int];
     bit           dut_holds_reservation;
     int           dut_reservation_cycle;
+    int           dut_wait_from;
     int           dut_in_flight;
     int           dut_injections;
     int           dut_last_injection;
@@ -243,6 +249,7 @@ package vpe_ring_pkg;
       dut_second_lap            = 0;
       dut_holds_reservation     = 1'b0;
       dut_reservation_cycle     = 0;
+      dut_wait_from             = -1;
       dut_in_flight             = 0;
       dut_injections            = 0;
       dut_last_injection        = -10;
@@ -549,6 +556,9 @@ package vpe_ring_pkg;
                                   name, dut_reservation_cycle));
         dut_reservation_cycle = now;
       end
+      if ((mode_previous != TAP_NORMAL) || (dut_second_lap != 0)) begin
+        dut_wait_from = -1;
+      end
 
       // a word of another tile passes through
       if (word.valid && (word.hops != 3'd0)) begin
@@ -576,6 +586,11 @@ package vpe_ring_pkg;
         end
         if (!word.resv && out.resv) begin
           check_reservation(now, where);
+        end else if (!word.resv && (dut_wait_from >= 0) && !dut_holds_reservation
+                     && (now - 1 >= dut_wait_from + 8)) begin
+          bench_log::fail($sformatf("%s, no reservation though the oldest DUT word waits since cycle %0d",
+                                    where, dut_wait_from));
+          dut_wait_from = -1;
         end
         if (!word.got[bit_index]) begin
           dut_receive(now, slot, sender, tag, word, out.got[bit_index], where);
@@ -670,6 +685,7 @@ package vpe_ring_pkg;
         void'(expected_known.pop_front());
         void'(expected_cycle.pop_front());
       end
+      dut_wait_from = ((expected_cycle.size() != 0) && (expected_cycle[0] + BUFFER_DELAY <= now - 1)) ? now : -1;
       out_tag.sender   = dut;
       out_tag.serial = dut_serial;
       dut_serial++;
@@ -803,6 +819,7 @@ package vpe_ring_pkg;
         dut_blocked[i] = 1'b0;
       end
       dut_holds_reservation = 1'b0;
+      dut_wait_from         = -1;
       dut_on_second_lap.delete();
       dut_second_lap     = 0;
       dut_first_serial = dut_serial;

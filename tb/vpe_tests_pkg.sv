@@ -666,6 +666,7 @@ package vpe_tests_pkg;
       int sender;
       int refusals;
       int arrivals;
+      int reserved;
       max_cycles = 9000;
       configure(2'b11);
       core.push(memory_only(M_SETA, 0, 1, 16 * 64));
@@ -773,6 +774,29 @@ package vpe_tests_pkg;
       synchronize("column streams", 6000);
       rings_quiet("column streams");
       check_words(71, 48, "column stream words");
+
+      // The tile sends on the column behind a streaming neighbour, first
+      // alone and then with a waiting sender behind it, whose reserved slots
+      // pass the tile while it waits.
+      config_write(R_RING_ENABLE, 32'h1);
+      network_drain("column receive off");
+      tick(CONFIG_WINDOW + 2);
+      reserved = column.dut_reserved;
+      for (int waiter = 0; waiter < 2; waiter++) begin
+        for (int i = 0; i < 240; i++) begin
+          column.tiles[(column.dut + 7) % TILES].send(vector_value(0));
+        end
+        for (int i = 0; i < 30 * waiter; i++) begin
+          column.tiles[(column.dut + 2) % TILES].send(vector_value(0), 9);
+        end
+        for (int i = 0; i < 16; i++) begin
+          core.push(memory_only(M_SENDC, i % 8, 0, 0));
+        end
+        synchronize("column sender behind a stream", 6000);
+        rings_quiet("column sender behind a stream");
+      end
+      bench_log::check(column.dut_reserved >= reserved + 20,
+        $sformatf("the column sender set %0d reservations behind the stream", column.dut_reserved - reserved));
       check_errors("ring flow error flags");
     endtask
 
