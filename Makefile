@@ -15,7 +15,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/bench
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/signoff/ci_bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/ci_bench
 
 # protocol models, outside CI
 model:
