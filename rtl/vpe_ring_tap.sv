@@ -65,7 +65,7 @@ module vpe_ring_tap (
   // re-sent, and neither allows an injection into another slot to overtake.
   assign second_lap   = |(resend_map & ~(16'd1 << slot));
   assign eligible     = core_run & settled & send_waiting & !second_lap;
-  assign want_reserve = eligible & !pending & (waited == 4'd8);
+  assign want_reserve = core_run & settled & send_waiting & !pending & (waited == 4'd8);
 
   // ===========================================================================
   // Incoming word
