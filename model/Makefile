@@ -7,7 +7,7 @@ CC      ?= gcc
 THREADS ?= 4
 BUILD   ?= $(abspath $(CURDIR)/../build/model)
 
-MODELS  := dma
+MODELS  := dma ring tap
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --pack-state off
 CFLAGS      := -std=gnu11 -O2 -mcx16
