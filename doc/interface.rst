@@ -442,13 +442,20 @@ leaves the bit clear, and it is then blocked on that sender. It notes the slot
 of the refused word, refuses every other word of that sender, and captures
 the refused word when it comes round again, which unblocks the sender. A
 receiver whose receive enable is clear, or whose tile is in reset, sets its
-bit without capturing.
+bit without capturing, and a disabled receiver clears its blocked state when
+the refused slot passes. A RECV popping the FIFO in the same cycle counts as
+room for the word at the tap. A RECV frees its entry in stage X, so an entry
+is held for about five cycles and four entries take a word in at most four
+cycles of five. A sender streaming one word a cycle to receivers that pop as
+fast as they can is therefore refused now and then and its words take a
+second lap.
 
 6.4 Reservation
 ---------------
 
-A sender whose oldest word has waited 8 cycles sets ``resv`` on the next busy
-slot that it forwards without a reservation, and from then on it injects only
+A sender whose oldest word has waited 8 cycles in which it could have
+injected sets ``resv`` on the next busy slot of another tile that it forwards
+without a reservation, and from then on it injects only
 into empty reserved slots. The owner of a reserved word frees it as an empty
 reserved slot with ``hops`` set to 7, and every tap decrements ``hops`` as it
 does for a word. The first sender with a reservation of its own that the slot
@@ -494,7 +501,12 @@ registers, the ring return paths and the memory return channel keep moving
 through a reset, and a tile in reset frees or re-sends its own returning
 words as usual, so its neighbours lose nothing. Replies to transfers that were
 in flight at reset are dropped once software writes a new GENERATION, which
-it must do after every reset before it queues a transfer. Software should
+it must do after every reset before it queues a transfer. The new value must
+differ from the one in use before the reset, because the reset clears the
+epochs. For one lap (16 cycles) after a reset the taps inject and reserve
+nothing, while the re-send map of the tap is rebuilt. Software should set
+RING_ENABLE no earlier than 16 cycles after a reset ends, or words refused
+before the reset may be captured out of order. Software should
 reset a tile only when no other tile waits for a FENCE_ACK or REPLY from it.
 
 8 Ordering

@@ -241,7 +241,15 @@ how a receiver recognizes the word it refused        by slot, from the cycle cou
 when a sender may inject after a refusal             only once no own word is on a second lap
 what frees an empty reserved slot                    a reserver takes it, else it is free after a lap
 what a reset tile does with its own returning words  frees complete ones, re-sends incomplete ones
+when a tap may inject after a reset                  after one lap, once its re-send map is rebuilt
+which GENERATION software writes after a reset       one that differs from the one before it
 =================================================== ================================================
+
+The models are ``model/dma.m`` (two tiles, two queue slots, a reset),
+``model/ring.m`` (three taps, a lap of 6, one-entry FIFOs, three words a
+sender) and ``model/tap.m`` (one tap cycle by cycle against an abstract
+ring). Their counterexamples, and what each model leaves out, are listed with
+them in the model folder.
 
 6 Clock, reset and test
 =======================
