@@ -66,13 +66,13 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=isa",
-      "+test=ring +phase=gather",
-      "+test=ring +phase=flow",
-      "+test=ring +phase=reset",
+      "+test=ring +phase=gather +row_pos=0 +col_pos=7",
+      "+test=ring +phase=flow +row_pos=3 +col_pos=4",
+      "+test=ring +phase=reset +row_pos=6 +col_pos=1",
       "+test=dma",
       "+test=network",
       "+test=barrier",
