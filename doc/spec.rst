@@ -317,7 +317,30 @@ column ring and return channel pins are placed in the middle of the north and
 south edges, and their wires cross the macro rows on M5 to M7, which the
 macros leave free.
 
-7.3 Power
+7.3 Derived sizes
+-----------------
+
+The sizes below follow from the first synthesis of the 12-entry tile
+(68,857 cells) and the macro outline. The core side is the square root of
+the cell and macro area over the starting utilization, rounded to whole
+rows of 0.27 um.
+
+================================== =========================================
+size                               value
+================================== =========================================
+cell area (LEF outlines)           about 8,640 um2
+macro area                         16 x 16.72 x 42.00 = 11,236 um2
+core side at 48%                   204.12 um (756 rows), 47.7% used
+die side                           208.44 um, 2.16 um outside the core
+band between the macro rows        204.12 - 2 x 42.00 = 120.12 um
+bank                               2 x 16.72 + 11.99 = 45.43 um
+macro row                          4 x 45.43 = 181.72 um, 22.40 um free east
+pin step along an edge             0.096 um, two tracks, layers alternating
+east edge pins                     620, over about 60 um
+north and south edge pins          568 each, over about 55 um at the middle
+================================== =========================================
+
+7.4 Power
 ---------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
