@@ -29,6 +29,8 @@ The check exited with status 1 and named every fault::
     MISS  bank 0 lo macro is R0, expected R180
     MISS  bank 0 lo macro is not flush with the north core edge
     MISS  bank 0 channel is -4.712 um wide, expected about 12 um
+    MISS  4 rows reach into a macro halo
+    MISS  bank 0 channel has no soft blockage
     MISS  PHY_EDGE_ROW_760_2_Right_1116 lies within a macro halo
     MISS  port row_out_data[5] is on the north edge in M5, expected east in M4 M6
     MISS  port row_in_data[5] and row_out_data[5] are not abutted
@@ -36,8 +38,8 @@ The check exited with status 1 and named every fault::
     MISS  10015 flops on chains, 11446 scan flops placed
     MISS  the flow routes -signal on M2-M8, outside M1 to M7
     MISS  the flow routes -clock on M4-M8, outside M1 to M7
-    check_floorplan: 14 misses
+    check_floorplan: 16 misses
 
-The turned macro keeps its origin, so it also covers the row ends beside it,
-which the halo check reports as well. On the unchanged database of run 1 the
-same check passed.
+The turned macro keeps its origin, so it also covers the row ends and the
+channel blockage beside it, which the keep-out checks report as well. On the
+unchanged database of run 1 the same check passed.

@@ -131,10 +131,49 @@ if {$misses == $misses_before} {
 # Keep-outs
 # =============================================================================
 
-# No cell comes closer to a macro than its halo (0.5 um at the sides, 1 um
-# above and below), and a bank channel holds only that bank's input
-# registers, buffers and inverters (hold and repair), and taps. Before
-# legalization only cell centres are held to the macro outlines.
+# Rows stop at the macro halos (0.5 um at the sides, 1 um above and below),
+# and a soft blockage covers every bank channel.
+set halo_x [expr {round(0.5 * $dbu) - 1}]
+set halo_y [expr {round(1.0 * $dbu) - 1}]
+set crossing 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach keep $macro_boxes {
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      incr crossing
+    }
+  }
+}
+if {$crossing} {
+  miss "$crossing rows reach into a macro halo"
+} else {
+  pass "rows keep the macro halos"
+}
+
+set open_channels 0
+foreach channel $channels {
+  lassign $channel bank left bottom right top
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] >= $left && [$box xMax] <= $right &&
+        [$box yMin] <= $bottom + $halo_y && [$box yMax] >= $top - $halo_y} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    incr open_channels
+    miss "bank $bank channel has no soft blockage"
+  }
+}
+if {!$open_channels} {
+  pass "every bank channel under a soft blockage"
+}
+
+# Once cells are legalized, none comes closer to a macro than its halo, and
+# a bank channel holds only that bank's input registers, the buffers and
+# inverters of repair and hold, and taps.
 set bank_cells {}
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
@@ -154,21 +193,13 @@ foreach inst $macros {
 
 set stage_property [odb::dbStringProperty_find $block flow_stage]
 set legal [expr {$stage_property ne "NULL" && [$stage_property getValue] eq "place"}]
-set halo_x [expr {$legal ? round(0.5 * $dbu) - 1 : 0}]
-set halo_y [expr {$legal ? round(1.0 * $dbu) - 1 : 0}]
 set intruders 0
 set strangers 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
-  if {!$legal} {
-    set x_low  [expr {($x_low + $x_high) / 2}]
-    set y_low  [expr {($y_low + $y_high) / 2}]
-    set x_high [expr {$x_low + 1}]
-    set y_high [expr {$y_low + 1}]
-  }
   foreach keep $macro_boxes {
     if {$x_high > [$keep xMin] - $halo_x && $x_low < [$keep xMax] + $halo_x &&
         $y_high > [$keep yMin] - $halo_y && $y_low < [$keep yMax] + $halo_y} {
@@ -176,7 +207,6 @@ foreach inst [$block getInsts] {
       if {$intruders <= 5} { miss "[$inst getName] lies within a macro halo" }
     }
   }
-  if {!$legal} continue
   foreach channel $channels {
     lassign $channel bank left bottom right top
     if {$x_low >= $left && $x_high <= $right && $y_low >= $bottom && $y_high <= $top} {
@@ -188,7 +218,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$intruders == 0} { pass "no cell inside a macro halo" }
+if {!$legal} {
+  puts "note  cells are not legalized yet, so their keep-outs are not judged"
+} elseif {$intruders == 0} {
+  pass "no cell inside a macro halo"
+}
 if {$legal && $strangers == 0} { pass "bank channels hold only their input registers, buffers and taps" }
 
 # =============================================================================
