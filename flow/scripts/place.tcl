@@ -165,8 +165,9 @@ puts "spares: [llength $spares] cells kept near the bank select"
 estimate_parasitics -placement
 repair_design
 
-# SLVT stays barred, so timing is repaired with LVT and RVT alone.
-repair_timing -setup -repair_tns 100
+# SLVT stays barred, so timing is repaired with LVT and RVT alone. The 30 ps
+# margin is kept for the skew of the clock tree, which is still ideal here.
+repair_timing -setup -repair_tns 100 -setup_margin 30
 
 # =============================================================================
 # Legalization
