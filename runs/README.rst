@@ -23,12 +23,14 @@ run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   are
 2     e596f8c  global placement  n/a      n/a      n/a      n/a        n/a   n/a         n/a
 3     e596f8c  placement         0.0      0.0      -8.2     0          n/a   21,050      69,321
 4     a760d83  placement         0.0      0.0      -8.2     0          n/a   21,072      69,376
+5     6355ccf  placement         0.0      0.0      -8.2     0          n/a   21,072      69,376
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 
 Run 1 had a register file of 16 entries, the later runs 12. Run 2 repeated
 global placement with the first fixes of run 1 and was stopped when the
 register file changed to 12 entries, which run 3 then took with the same
-flow. The worst slack was +3.7 ps in run 4 and +1.3 ps in run 3. No run was
+flow. Run 5 restarted from the global placement of run 4. The worst slack
+was +1.3 ps in run 3, +3.7 ps in run 4 and +28.3 ps in run 5. No run was
 routed, so there is no DRC count yet.
 
 2 Records
@@ -43,6 +45,9 @@ record                            decision
                                   into their channels, no routability mode
 ``run3_twelve_entries.rst``       placement of the 12-entry register file
 ``run4_channels_and_ports.rst``   the run 1 fixes in place, timing met at placement
+``run5_setup_margin.rst``         30 ps setup margin in placement repair
+``ci_first_clean_run.rst``        CI from a clean checkout, keep-outs before
+                                  legalization
 ``check_floorplan_bad.rst``       the floorplan check fails on planted faults
 ``size_entries.rst``              register-file size from the cell counts
 ``bench_first_integration.rst``   testbench at integration
