@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 3: placement with a 12-entry register file
-=============================================
+==============================================
 
 .. ===========================================================================
 .. run3_twelve_entries.rst : synthesis and placement after the size change
