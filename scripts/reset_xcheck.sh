@@ -21,4 +21,7 @@ iverilog -g2012 -o "$work/xcheck.vvp" -s reset_xcheck_tb "${files[@]}" > "$work/
   exit 1
 }
 vvp -n "$work/xcheck.vvp" | tee "$work/run.log"
-tail -n 1 "$work/run.log" | grep -qx "XCHECK PASS"
+# Icarus prints its $finish line after the verdict, so the verdict is
+# looked for anywhere in the log.
+grep -qx "XCHECK PASS" "$work/run.log"
+! grep -q "XCHECK FAIL\|XCHECK unknown" "$work/run.log"
