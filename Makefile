@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/vpe_tile.toml
 SIGNOFF_J  ?= 8
 
-.PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest clean
+.PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift scan-shift-selftest clean
 
 all: place
 
@@ -16,6 +16,14 @@ bench:
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/ci_bench
+
+# scan shift through every chain of the placed database, and its failure on
+# a copy with one scan input tied low (outside CI, about ten minutes each)
+scan-shift:
+	scripts/scan_shift.sh build/pnr/3_place.odb build/checks/scan
+
+scan-shift-selftest:
+	! BREAK_FLOP=100 scripts/scan_shift.sh build/pnr/3_place.odb build/checks/scan_broken
 
 # protocol models, outside CI
 model:

@@ -51,4 +51,5 @@ record                            decision
 ``check_floorplan_bad.rst``       the floorplan check fails on planted faults
 ``size_entries.rst``              register-file size from the cell counts
 ``bench_first_integration.rst``   testbench at integration
+``scan_shift.rst``                scan shift through all 8 chains of run 5
 ================================= ==================================================
