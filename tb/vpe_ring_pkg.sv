@@ -203,6 +203,7 @@ package vpe_ring_pkg;
     int           dut_captures;
     int           dut_refusals;
     int           dut_reserved;
+    int           dut_expired_empty;
 
     // state the tile model sets each cycle
     tap_mode_e    mode;
@@ -259,6 +260,7 @@ package vpe_ring_pkg;
       dut_captures              = 0;
       dut_refusals              = 0;
       dut_reserved              = 0;
+      dut_expired_empty         = 0;
       mode                      = TAP_NORMAL;
       enable                    = 1'b0;
       enable_uncertain          = 1'b0;
@@ -539,6 +541,7 @@ package vpe_ring_pkg;
       int         slot;
       bit         free;
       bit         free_reserved;
+      bit         expired;
       logic [2:0] reserved_hops;
       string      where;
       word          = in_previous;
@@ -547,6 +550,7 @@ package vpe_ring_pkg;
       out_tag       = NO_TAG;
       free          = 1'b0;
       free_reserved = 1'b0;
+      expired       = 1'b0;
       reserved_hops = 3'd0;
       where         = $sformatf("%s: tap in %s, out %s", name, word_text(word), word_text(out));
 
@@ -634,11 +638,15 @@ package vpe_ring_pkg;
         free_reserved = 1'b1;
         reserved_hops = word.hops - 3'd1;
       end else begin
-        free = 1'b1;
+        free    = 1'b1;
+        expired = word.resv;
       end
 
       // slot free or reserved and empty: stays empty or takes a DUT word
       if (!out.valid) begin
+        if (expired) begin
+          dut_expired_empty++;
+        end
         if (out.resv != free_reserved) begin
           bench_log::fail({where, free_reserved ? ", an empty reserved slot lost its reservation"
                            : word.resv ? ", an empty reserved slot back at the tile that freed it must be free"

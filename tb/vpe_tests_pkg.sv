@@ -797,7 +797,88 @@ package vpe_tests_pkg;
       end
       bench_log::check(column.dut_reserved >= reserved + 20,
         $sformatf("the column sender set %0d reservations behind the stream", column.dut_reserved - reserved));
+
+      // expiry of a reserved slot that the tile freed, on both rings
+      config_write(R_RING_ENABLE, 32'h3);
+      network_drain("rings on for expiry");
+      tick(CONFIG_WINDOW + 2);
+      reservation_expiry(row, 160);
+      reservation_expiry(column, 176);
       check_errors("ring flow error flags");
+    endtask
+
+    // The tile refuses the first word of the neighbour behind it, so that word
+    // is on a second lap when the neighbour's reserved slot is freed. The
+    // neighbour gives up the reservation and the slot comes back untaken to
+    // the tile. The stream is stopped first, so the slot leaves the tile empty.
+    task reservation_expiry(ring_model ring, int word);
+      logic [4:0] send_op;
+      logic [4:0] receive_op;
+      int         holder;
+      int         filler;
+      int         captures;
+      int         injections;
+      int         serial;
+      int         expired;
+      send_op    = (ring == row) ? M_SENDR : M_SENDC;
+      receive_op = (ring == row) ? M_RECVR : M_RECVC;
+      holder     = (ring.dut + 1) % TILES;
+      filler     = (ring.dut + 5) % TILES;
+      load_vectors(0, 8, 64);
+      synchronize({ring.name, " expiry words"});
+
+      // receive FIFO of the tile full
+      captures = ring.dut_captures;
+      for (int i = 0; i < 4; i++) begin
+        ring.tiles[filler].send(vector_value(0));
+      end
+      wait_start = cycle;
+      while (!(ring.dut_captures >= captures + 4) && waiting(300, {ring.name, " receive FIFO full"})) begin
+        tick();
+      end
+
+      // stream until the neighbour holds a reservation behind its first word
+      injections = ring.dut_injections;
+      expired    = ring.dut_expired_empty;
+      wait_start = cycle;
+      while (!(ring.dut_injections > injections) && waiting(100, {ring.name, " stream start"})) begin
+        stream_step(send_op);
+      end
+      serial = ring.tiles[holder].serial;
+      ring.tiles[holder].send(vector_value(0));
+      wait_start = cycle;
+      while (!(ring.tiles[holder].serial > serial) && waiting(100, {ring.name, " first word of the neighbour"})) begin
+        stream_step(send_op);
+      end
+      ring.tiles[holder].send(vector_value(0));
+      wait_start = cycle;
+      while (!ring.tiles[holder].holds_reservation && waiting(100, {ring.name, " reservation of the neighbour"})) begin
+        stream_step(send_op);
+      end
+
+      // the freed slot comes back to the tile
+      wait_start = cycle;
+      while (!(ring.dut_expired_empty > expired) && waiting(80, {ring.name, " expired slot"})) begin
+        tick();
+      end
+
+      // drain: four filler words, then both words of the neighbour
+      core.push(memory_only(M_SETA, 0, 3, 16 * word));
+      for (int i = 0; i < 6; i++) begin
+        core.push(memory_only(receive_op, 8, 0, 0));
+        core.push(memory_only(M_STP, 8, 3, 1));
+      end
+      synchronize({ring.name, " expiry receives"});
+      rings_quiet({ring.name, " expiry"});
+      check_words(word, 6, {ring.name, " words after the expiry"});
+    endtask
+
+    // send stream kept fed
+    task stream_step(logic [4:0] send_op);
+      if (core.bundles.size() < 2) begin
+        core.push(memory_only(send_op, core.accepted_count % 8, 0, 0));
+      end
+      tick();
     endtask
 
     // ========================================================================
