@@ -2,7 +2,8 @@
 # flow.mk : synthesis, floorplan and placement targets
 # =============================================================================
 
-FLOW_THREADS ?= 8
+FLOW_THREADS  ?= 8
+ROUTE_THREADS ?= 14
 SYNTH_DIR    := build/synth
 PNR_DIR      := build/pnr
 ORFS_RESULTS := $(SYNTH_DIR)/results/asap7/vpe_tile/base
@@ -25,8 +26,26 @@ define run_stage
 	  || { tail -40 $(PNR_DIR)/logs/$(notdir $(basename $(2))).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pins pdn scan global_place place place_report \
-        flow_ci check_floorplan count_cells clean_synth clean_pnr
+# Detailed routing is the one stage that scales with threads. Its count is
+# pinned as well, so that a run repeats exactly.
+$(PNR_DIR)/5_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+
+# A stage runs again when the content of its scripts changes, not their
+# dates, so a build folder kept from an earlier checkout stays valid. Each
+# stamp holds the checksums of a stage's inputs and is rewritten only when
+# they differ.
+STAMP_DIR := $(PNR_DIR)/stamps
+
+define stamp
+$(STAMP_DIR)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE synth floorplan pins pdn scan global_place place place_report \
+        cts global_route detail_route final gds final_report flow_ci check_floorplan \
+        count_cells clean_synth clean_pnr
 
 # =============================================================================
 # Synthesis
@@ -34,7 +53,9 @@ endef
 
 synth: $(SYNTH_DIR)/vpe_tile.v
 
-$(SYNTH_DIR)/vpe_tile.v: $(wildcard rtl/*.sv) flow/config.mk flow/sdc/vpe_tile.sdc
+$(eval $(call stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/sdc/vpe_tile.sdc))
+
+$(SYNTH_DIR)/vpe_tile.v: $(STAMP_DIR)/synth.md5
 	@mkdir -p $(SYNTH_DIR)
 	$(ORFS) clean_synth
 	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
@@ -52,13 +73,16 @@ floorplan: $(PNR_DIR)/2_floorplan.odb
 pins:      $(PNR_DIR)/2_pins.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
 
-$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/vpe_tile.v flow/scripts/floorplan.tcl $(FLOW_COMMON)
+$(eval $(call stamp,floorplan,flow/scripts/floorplan.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/vpe_tile.v $(STAMP_DIR)/floorplan.md5
 	$(call run_stage,flow/scripts/floorplan.tcl,$@)
 
-$(PNR_DIR)/2_pins.odb: $(PNR_DIR)/2_floorplan.odb flow/scripts/pins.tcl $(FLOW_COMMON)
+$(eval $(call stamp,pins,flow/scripts/pins.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/2_pins.odb: $(PNR_DIR)/2_floorplan.odb $(STAMP_DIR)/pins.md5
 	$(call run_stage,flow/scripts/pins.tcl,$@)
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pins.odb flow/scripts/pdn.tcl $(FLOW_COMMON)
+$(eval $(call stamp,pdn,flow/scripts/pdn.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pins.odb $(STAMP_DIR)/pdn.md5
 	$(call run_stage,flow/scripts/pdn.tcl,$@)
 
 # =============================================================================
@@ -69,14 +93,67 @@ scan:         $(PNR_DIR)/3_scan.odb
 global_place: $(PNR_DIR)/3_gpl.odb
 place:        $(PNR_DIR)/3_place.odb
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scripts/scan.tcl $(FLOW_COMMON)
+$(eval $(call stamp,scan,flow/scripts/scan.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb $(STAMP_DIR)/scan.md5
 	$(call run_stage,flow/scripts/scan.tcl,$@)
 
-$(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_scan.odb flow/scripts/global_place.tcl $(FLOW_COMMON)
+$(eval $(call stamp,global_place,flow/scripts/global_place.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_scan.odb $(STAMP_DIR)/global_place.md5
 	$(call run_stage,flow/scripts/global_place.tcl,$@)
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_gpl.odb flow/scripts/place.tcl $(FLOW_COMMON)
+$(eval $(call stamp,place,flow/scripts/place.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_gpl.odb $(STAMP_DIR)/place.md5
 	$(call run_stage,flow/scripts/place.tcl,$@)
+
+# =============================================================================
+# Clock tree, routing and final views
+# =============================================================================
+
+cts:          $(PNR_DIR)/4_cts.odb
+global_route: $(PNR_DIR)/5_grt.odb
+detail_route: $(PNR_DIR)/5_route.odb
+final:        $(PNR_DIR)/6_final.odb
+gds:          $(PNR_DIR)/6_final.gds
+
+$(eval $(call stamp,cts,flow/scripts/cts.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
+	$(call run_stage,flow/scripts/cts.tcl,$@)
+
+$(eval $(call stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb $(STAMP_DIR)/global_route.md5
+	$(call run_stage,flow/scripts/global_route.tcl,$@)
+
+$(eval $(call stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb $(STAMP_DIR)/detail_route.md5
+	$(call run_stage,flow/scripts/detail_route.tcl,$@)
+
+$(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/finish.md5
+	$(call run_stage,flow/scripts/finish.tcl,$@)
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+
+# The layer file names its LEFs relative to the DEF's folder, so both stay in
+# the build folder. The SRAM macro has no layout in the kit and streams as an
+# empty cell.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=vpe_tile \
+	  -rd in_def=$(PNR_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 
 # The report stage runs with the GUI off screen, for its pictures.
 place_report: $(PNR_DIR)/reports/timing_place.txt
@@ -85,6 +162,13 @@ $(PNR_DIR)/reports/timing_place.txt: $(PNR_DIR)/3_place.odb flow/scripts/report_
 	@mkdir -p $(PNR_DIR)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/scripts/report_place.tcl \
 	  > $(PNR_DIR)/logs/report_place.log 2>&1 || { tail -40 $(PNR_DIR)/logs/report_place.log; exit 1; }
+
+final_report: $(PNR_DIR)/reports/timing_final.txt
+
+$(PNR_DIR)/reports/timing_final.txt: $(PNR_DIR)/6_final.odb flow/scripts/report_final.tcl $(FLOW_COMMON)
+	@mkdir -p $(PNR_DIR)/logs
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/scripts/report_final.tcl \
+	  > $(PNR_DIR)/logs/report_final.log 2>&1 || { tail -40 $(PNR_DIR)/logs/report_final.log; exit 1; }
 
 clean_pnr:
 	rm -rf $(PNR_DIR)/*

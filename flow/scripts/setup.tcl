@@ -12,17 +12,33 @@ set_thread_count $::env(FLOW_THREADS)
 file mkdir $report_dir
 
 # =============================================================================
-# Liberty, SS corner
+# Liberty
 # =============================================================================
 
 source $platform_dir/liberty_suppressions.tcl
 
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+# Placement works at SS alone. From the clock tree on, a stage sets
+# ::flow_corners before sourcing this file, and setup and hold are then
+# repaired at SS and FF together. The macro has one typical view for both.
+if {![info exists ::flow_corners]} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    }
+  }
+  read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+} else {
+  define_corners slow fast
+  foreach {corner process} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        read_liberty -corner $corner \
+          [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${version}.lib*]
+      }
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
   }
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 
 # =============================================================================
 # Design settings
