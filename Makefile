@@ -6,9 +6,11 @@ SHELL      := /bin/bash
 CONFIG     := signoff/vpe_tile.toml
 SIGNOFF_J  ?= 8
 
-.PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift scan-shift-selftest clean
+.PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
+        scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
+        check-final bumps check-bumps own-checks signoff clean
 
-all: place
+all: build/pnr/6_final.gds
 
 # testbench and mutants on the RTL
 bench:
@@ -17,13 +19,66 @@ bench:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out build/signoff/ci_bench
 
-# scan shift through every chain of the placed database, and its failure on
-# a copy with one scan input tied low (outside CI, about ten minutes each)
-scan-shift:
-	scripts/scan_shift.sh build/pnr/3_place.odb build/checks/scan
+# =============================================================================
+# Own checks of the final database
+# =============================================================================
 
-scan-shift-selftest:
-	! BREAK_FLOP=100 scripts/scan_shift.sh build/pnr/3_place.odb build/checks/scan_broken
+FINAL_ODB := build/pnr/6_final.odb
+OPENROAD  := openroad -no_init -no_splash -exit
+
+# scan shift through every chain of the final netlist, and its failure on a
+# copy with one scan input tied low (about ten minutes each)
+scan-shift: $(FINAL_ODB)
+	scripts/scan_shift.sh $(FINAL_ODB) build/checks/scan
+
+scan-shift-selftest: $(FINAL_ODB)
+	! BREAK_FLOP=100 scripts/scan_shift.sh $(FINAL_ODB) build/checks/scan_broken
+
+# placed cell and macro counts against the plan, and the SLVT share
+count-cells: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/count_cells.tcl
+
+count-cells-selftest: $(FINAL_ODB)
+	@mkdir -p build/checks
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=build/checks/count_bad.odb $(OPENROAD) tests/cases/count_cells_bad.tcl
+	! CHECK_ODB=build/checks/count_bad.odb $(OPENROAD) scripts/count_cells.tcl
+
+# clock insertion delay, skew and SRAM clock lead, and their failure on a
+# copy whose bank 0 macros hang on a leaf of their registers' tree
+clock-report: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-selftest: $(FINAL_ODB)
+	@mkdir -p build/checks
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=build/checks/clock_bad.odb $(OPENROAD) tests/cases/clock_late_sram.tcl
+	! CHECK_ODB=build/checks/clock_bad.odb $(OPENROAD) scripts/clock_report.tcl
+
+# floorplan, scan and layer targets on the final database
+check-final: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The bump feed points are generated from the power grid and committed, so
+# a fresh copy must equal the committed one.
+bumps: build/pnr/2_pdn.odb
+	CHECK_ODB=build/pnr/2_pdn.odb BUMPS_TOML=signoff/vpe_tile.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+
+check-bumps: build/pnr/2_pdn.odb
+	@mkdir -p build/checks
+	CHECK_ODB=build/pnr/2_pdn.odb BUMPS_TOML=build/checks/bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	diff signoff/vpe_tile.bumps.toml build/checks/bumps.toml
+
+own-checks: check-final count-cells count-cells-selftest clock-report clock-report-selftest \
+            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# From a clean checkout to GDS, then every check of the command and the own
+# checks. Outside CI: it takes hours.
+signoff: build/pnr/6_final.gds
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --out build/signoff/full; \
+	  status=$$?; $(MAKE) --no-print-directory -k own-checks && exit $$status
 
 # protocol models, outside CI
 model:

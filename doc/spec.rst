@@ -258,10 +258,29 @@ them in the model folder.
 ---------
 
 The clock enters at the middle of the west edge and is built as one tree
-rooted at the centre of the tile. The SRAM clock pins hang on the register
-tree, at least 30 ps ahead of the bank input registers at FF (about 50 ps at
-SS). That reduces the hold buffering at the macro inputs, whose hold time is
-50 ps, and the read path in X gains the same time.
+rooted at the centre of the tile. The register tree is an H-tree of LVT
+buffers (BUFx4f to BUFx12f, with a BUFx24 root) whose leaves drive at most 20
+flip-flops within 40 um, so that the clock-pin slew stays under 60 ps at TT.
+Each register-file entry's clock gate starts a branch of its own, balanced
+against the free branches. Clock wires are estimated on M5 before routing.
+
+The SRAM clock pins hang on the register tree, at least 30 ps ahead of the
+bank input registers at FF (about 50 ps at SS). That reduces the hold
+buffering at the macro inputs, whose hold time is 50 ps, and the read path
+in X gains the same time. Each bank's two macros share one BUFx4f in the
+bank channel, fed from the lowest tree level that gives the 30 ps lead with
+the buffer in place.
+
+The tree is held to the limits below, which the clock report checks at SS
+and FF on the final database.
+
+================================ ==========================================
+quantity                         limit
+================================ ==========================================
+insertion delay, any register    at most 450 ps
+spread of register arrivals      at most 120 ps, about a tenth of the period
+SRAM clock lead over its bank    30 ps to 120 ps
+================================ ==========================================
 
 6.2 Reset
 ---------
@@ -350,6 +369,12 @@ M9 straps. Static IR drop is judged with feed points at the chip's bumps over
 the tile, each rail on a 50 um pitch and each bump fed as its pad footprint
 on the M9 straps under it, with each macro taken at 2.0 mW. The limit is 2% for
 each rail.
+
+The bumps form a 4 x 4 array for each rail, centred on the die, with the
+ground array offset by half a pitch in both directions. Each bump sits over
+the nearest M9 strap of its net, and its 16 um pad feeds every strap of that
+net under it at 2 um steps. ``scripts/bump_sources.tcl`` writes these feed
+points into the sign-off configuration from the power grid.
 
 8 Budgets
 =========

@@ -3,7 +3,7 @@
 # =============================================================================
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set odb_file $project_dir/build/pnr/3_place.odb
+set odb_file $project_dir/build/pnr/6_final.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb_file [file normalize $::env(CHECK_ODB)]
 }
@@ -74,3 +74,36 @@ puts [format "%-14s %8d %12.1f" "cells" $cells $cell_area]
 foreach {flavour label} {L LVT R RVT SL SLVT} {
   puts [format "%-14s %8d %11.1f%%" $label $vt_count($flavour) [expr {100.0 * $vt_count($flavour) / max($cells, 1)}]]
 }
+
+# =============================================================================
+# Judgement
+# =============================================================================
+
+# The planned size is about 75,000 placed cells after the tree and hold
+# repair, and the specification's ceiling is 100,000. A count more than 20%
+# off the plan means the plan must be corrected.
+set planned     75000
+set macros_need 16
+set slvt_share  [expr {100.0 * $vt_count(SL) / max($cells, 1)}]
+
+set misses 0
+proc judge {ok text} {
+  global misses
+  if {$ok} {
+    puts "ok    $text"
+  } else {
+    incr misses
+    puts "MISS  $text"
+  }
+}
+
+judge [expr {$count(macros) == $macros_need}] "$count(macros) macros, $macros_need planned"
+judge [expr {abs($cells - $planned) <= 0.2 * $planned && $cells <= 100000}] \
+  "$cells placed cells, planned $planned within 20% and at most 100,000"
+judge [expr {$slvt_share <= 25.0}] [format "SLVT %.1f%% of cells, at most 25%%" $slvt_share]
+
+if {$misses} {
+  puts "count_cells: FAIL, $misses misses"
+  exit 1
+}
+puts "count_cells: PASS"

@@ -4,7 +4,7 @@
 # =============================================================================
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
-odb="$(realpath "${1:-$root/build/pnr/3_place.odb}")"
+odb="$(realpath "${1:-$root/build/pnr/6_final.odb}")"
 work="$(realpath -m "${2:-$root/build/checks/scan}")"
 break_flop="${BREAK_FLOP:-}"
 mkdir -p "$work"
@@ -34,7 +34,9 @@ for flavour in LVT RVT; do
   done
 done
 yosys -q -p "read_liberty -ignore_miss_func cells_*.lib; write_verilog -noattr models.v" > models.log 2>&1
-printf 'module TAPCELL_ASAP7_75t_L();\nendmodule\n' > taps.v
+# taps and fillers have no function
+grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " netlist.v | sort -u \
+  | awk '{ printf "module %s();\nendmodule\n", $1 }' > taps.v
 
 iverilog -g2012 -o scan.vvp -s scan_shift_tb models.v taps.v \
   "$root/tb/models/icg_model.sv" "$root/tb/models/fakeram_256x64.sv" \
