@@ -192,7 +192,7 @@ foreach inst $macros {
 }
 
 set stage_property [odb::dbStringProperty_find $block flow_stage]
-set legal [expr {$stage_property ne "NULL" && [$stage_property getValue] eq "place"}]
+set legal [expr {$stage_property ne "NULL" && [$stage_property getValue] in {place cts grt route final}}]
 set intruders 0
 set strangers 0
 foreach inst [expr {$legal ? [$block getInsts] : {}}] {
@@ -212,7 +212,7 @@ foreach inst [expr {$legal ? [$block getInsts] : {}}] {
     if {$x_low >= $left && $x_high <= $right && $y_low >= $bottom && $y_high <= $top} {
       set kind [$master getName]
       if {[dict exists $bank_cells $inst]} continue
-      if {[regexp {^(BUF|INV|HB|TAPCELL)} $kind]} continue
+      if {[regexp {^(BUF|INV|HB|TAPCELL|FILLER)} $kind]} continue
       incr strangers
       if {$strangers <= 5} { miss "[$inst getName] ($kind) sits in the bank $bank channel" }
     }
@@ -352,35 +352,47 @@ if {$plain_flops} {
   miss "$plain_flops flops are not scan flops"
 }
 
-# Follows a chain from its input port through SI and QN, and through any
-# buffer or inverter that repair put on it, to the output port.
+# Follows a chain from its input port through SI and QN to the output port.
+# Repair puts buffers on a chain, hold buffers on the SI branch among them,
+# so each step searches the buffer tree below a net for the next SI pin.
+proc next_on_chain {net index} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} { return [list port ""] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set kind [[$inst getMaster] getName]
+        if {[string match SDFH* $kind] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [[$inst findITerm QN] getNet]]
+        }
+        if {[regexp {^(BUF|INV|HB)} $kind]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list none ""]
+}
+
 proc follow_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} { return $length }
+    lassign [next_on_chain $net $index] found net
+    switch $found {
+      port    { return $length }
+      flop    { incr length }
+      default { return -1 }
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set kind [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $kind] && $pin eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $kind] && $next eq "NULL"} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} { set through [$output getNet] }
-        }
-        set next $through
-      }
-    }
-    set net $next
   }
   return -1
 }
