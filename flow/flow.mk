@@ -44,7 +44,7 @@ $(STAMP_DIR)/$(1).md5: FORCE
 endef
 
 .PHONY: FORCE synth floorplan pins pdn scan global_place place place_report \
-        cts global_route detail_route final gds final_report flow_ci check_floorplan \
+        cts global_route detail_route final gds final_report views flow_ci check_floorplan \
         count_cells clean_synth clean_pnr
 
 # =============================================================================
@@ -154,6 +154,25 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF
+# and SDC. Each corner's model comes from a session of its own.
+VIEW_DIR := build/views
+
+views: $(VIEW_DIR)/vpe_tile.gds $(VIEW_DIR)/vpe_tile_ff.lib $(VIEW_DIR)/vpe_tile_tt.lib
+
+$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl
+	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
+	VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/views_ss.log; exit 1; }
+
+$(VIEW_DIR)/vpe_tile_%.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl $(VIEW_DIR)/vpe_tile_ss.lib
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl \
+	  > $(PNR_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/vpe_tile.gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 # The report stage runs with the GUI off screen, for its pictures.
 place_report: $(PNR_DIR)/reports/timing_place.txt

@@ -12,10 +12,10 @@ set_propagated_clock [all_clocks]
 # Detailed route
 # =============================================================================
 
-# M8 and M9 carry only the supply, so signals stop at M7.
+# The routing layers come from the settings (signals M2 to M7), since M8
+# and M9 carry only the supply.
 detailed_route \
   -output_drc $report_dir/drc_route.rpt \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -verbose 1
 
