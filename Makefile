@@ -8,7 +8,7 @@ SIGNOFF_J  ?= 8
 
 .PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
         scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-        check-final bumps check-bumps own-checks signoff clean
+        check-final check-final-selftest bumps check-bumps own-checks signoff clean
 
 all: build/pnr/6_final.gds
 
@@ -57,6 +57,12 @@ clock-report-selftest: $(FINAL_ODB)
 check-final: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
+check-final-selftest: $(FINAL_ODB)
+	@mkdir -p build/checks
+	BAD_SOURCE=$(FINAL_ODB) BAD_TARGET=build/checks/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad_edits.tcl
+	! CHECK_ODB=build/checks/floorplan_bad.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
 # The bump feed points are generated from the power grid and committed, so
 # a fresh copy must equal the committed one.
 bumps: build/pnr/2_pdn.odb
@@ -67,7 +73,7 @@ check-bumps: build/pnr/2_pdn.odb
 	CHECK_ODB=build/pnr/2_pdn.odb BUMPS_TOML=build/checks/bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 	diff signoff/vpe_tile.bumps.toml build/checks/bumps.toml
 
-own-checks: check-final count-cells count-cells-selftest clock-report clock-report-selftest \
+own-checks: check-final check-final-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
             scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps
 
 # =============================================================================
