@@ -13,8 +13,9 @@ set_propagated_clock [all_clocks]
 # =============================================================================
 
 # Plain fillers only, because decap cells placed after routing can break the
-# spacing to wires that already run over them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to wires that already run over them. Each gap takes the fillers of
+# its neighbours' threshold flavour.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
