@@ -46,12 +46,15 @@ count-cells-selftest: $(FINAL_ODB)
 # clock insertion delay, skew and SRAM clock lead, and their failure on a
 # copy whose bank 0 macros hang on a leaf of their registers' tree
 clock-report: $(FINAL_ODB)
-	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/clock_report.tcl
+	rm -f build/pnr/6_final.clock.spef
+	CHECK_ODB=$(FINAL_ODB) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl
+	CHECK_ODB=$(FINAL_ODB) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-selftest: $(FINAL_ODB)
 	@mkdir -p build/checks
+	rm -f build/checks/clock_bad.clock.spef
 	CHECK_ODB=$(FINAL_ODB) BAD_ODB=build/checks/clock_bad.odb $(OPENROAD) tests/cases/clock_late_sram.tcl
-	! CHECK_ODB=build/checks/clock_bad.odb $(OPENROAD) scripts/clock_report.tcl
+	! CHECK_ODB=build/checks/clock_bad.odb CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
 
 # floorplan, scan and layer targets on the final database
 check-final: $(FINAL_ODB)

@@ -29,22 +29,23 @@ endef
 # Detailed routing is the one stage that scales with threads. Its count is
 # pinned as well, so that a run repeats exactly.
 $(PNR_DIR)/5_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/5_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # A stage runs again when the content of its scripts changes, not their
 # dates, so a build folder kept from an earlier checkout stays valid. Each
 # stamp holds the checksums of a stage's inputs and is rewritten only when
-# they differ.
+# they differ. Two makes may check a stamp at once, so it is compared in place
+# and never moved.
 STAMP_DIR := $(PNR_DIR)/stamps
 
 define stamp
 $(STAMP_DIR)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@md5sum $(2) | cmp -s - $$@ || md5sum $(2) > $$@
 endef
 
 .PHONY: FORCE synth floorplan pins pdn scan global_place place place_report \
-        cts global_route detail_route final gds final_report views flow_ci check_floorplan \
+        cts global_route detail_route eco final gds final_report views flow_ci check_floorplan \
         count_cells clean_synth clean_pnr
 
 # =============================================================================
@@ -112,6 +113,7 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_gpl.odb $(STAMP_DIR)/place.md5
 cts:          $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_grt.odb
 detail_route: $(PNR_DIR)/5_route.odb
+eco:          $(PNR_DIR)/5_eco.odb
 final:        $(PNR_DIR)/6_final.odb
 gds:          $(PNR_DIR)/6_final.gds
 
@@ -127,8 +129,16 @@ $(eval $(call stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb $(STAMP_DIR)/detail_route.md5
 	$(call run_stage,flow/scripts/detail_route.tcl,$@)
 
+# The FF session extracts the routed database and lists hold endpoints and
+# SRAM clock taps; the SS session makes the changes and routes them.
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_fast.tcl flow/scripts/corner.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
+	@rm -f $(PNR_DIR)/5_route.spef
+	$(call run_stage,flow/scripts/eco_fast.tcl,$(PNR_DIR)/reports/eco_fast.txt)
+	$(call run_stage,flow/scripts/eco.tcl,$@)
+
 $(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/finish.md5
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/finish.md5
 	$(call run_stage,flow/scripts/finish.tcl,$@)
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb

@@ -4,8 +4,8 @@
 
 # Writes signoff/vpe_tile.bumps.toml from the power grid of CHECK_ODB. Each
 # rail has a bump every 50 um in both directions, the two rails offset by
-# half a pitch. A bump sits over the nearest M9 strap of its net, and its
-# 16 um pad feeds every strap of that net under it at 2 um steps.
+# half a pitch. Each 16 um pad feeds every M9 strap of its net under it, at
+# 2 um steps along the strap.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -34,31 +34,58 @@ proc straps {net_name} {
   return $boxes
 }
 
-proc feed_points {boxes bump_x bump_y} {
-  global pad step
-  # move the bump onto the nearest strap
+# The M9 straps repeat every 21.6 um for each net, which does not divide the
+# bump pitch, so a pad at its array place can miss every strap of its net.
+# Each bump is therefore moved sideways onto the nearest strap of its net,
+# by at most half the strap pitch.
+set snap_limit 10.8
+
+proc snap_to_strap {boxes bump_x bump_y} {
+  global pad snap_limit
+  set half [expr {$pad / 2.0}]
   set best ""
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {$bump_y < $y0 || $bump_y > $y1} continue
-    set distance [expr {abs(($x0 + $x1) / 2.0 - $bump_x)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [expr {($x0 + $x1) / 2.0}]] }
+    if {$y1 < $bump_y - $half || $y0 > $bump_y + $half || $y1 - $y0 < $x1 - $x0} continue
+    set x [expr {($x0 + $x1) / 2.0}]
+    if {$best eq "" || abs($x - $bump_x) < abs($best - $bump_x)} { set best $x }
   }
-  if {$best eq ""} { error "bump_sources: no strap under a bump at $bump_x $bump_y" }
-  set centre_x [lindex $best 1]
+  if {$best eq "" || abs($best - $bump_x) > $snap_limit} {
+    error "bump_sources: no strap of the net within $snap_limit um of the bump at $bump_x $bump_y"
+  }
+  return $best
+}
 
-  set points {}
+proc feed_points {boxes bump_x bump_y} {
+  global pad step
   set half [expr {$pad / 2.0}]
+  set bump_x [snap_to_strap $boxes $bump_x $bump_y]
+  set points {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2.0}]
-    if {abs($x - $centre_x) > $half} continue
-    for {set y [expr {$bump_y - $half}]} {$y <= $bump_y + $half + 1e-6} {set y [expr {$y + $step}]} {
-      if {$y < $y0 || $y > $y1} continue
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    set left   [expr {max($x0, $bump_x - $half)}]
+    set right  [expr {min($x1, $bump_x + $half)}]
+    set bottom [expr {max($y0, $bump_y - $half)}]
+    set top    [expr {min($y1, $bump_y + $half)}]
+    if {$left > $right || $bottom > $top} continue
+
+    # points along the strap's centre line, inside the pad
+    if {$y1 - $y0 >= $x1 - $x0} {
+      set x [expr {($x0 + $x1) / 2.0}]
+      if {$x < $left || $x > $right} continue
+      for {set y $bottom} {$y <= $top + 1e-6} {set y [expr {$y + $step}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    } else {
+      set y [expr {($y0 + $y1) / 2.0}]
+      if {$y < $bottom || $y > $top} continue
+      for {set x $left} {$x <= $right + 1e-6} {set x [expr {$x + $step}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
     }
   }
-  return $points
+  if {![llength $points]} { error "bump_sources: no strap of the net under the bump at $bump_x $bump_y" }
+  return [lsort -unique $points]
 }
 
 set channel [open $output w]

@@ -2,38 +2,43 @@
 # clock_report.tcl : clock insertion delay, skew and SRAM clock lead
 # =============================================================================
 
-# Judges the built tree of CHECK_ODB in the functional mode at SS and FF.
-# A routed database is extracted, an unrouted one estimated from placement.
+# Judges the built tree of CHECK_ODB in the functional mode at one corner
+# (CLOCK_CORNER, SS or FF), one corner a session as sign-off times them.
 # Limits: insertion delay at most 450 ps, a spread of register clock
 # arrivals of at most 120 ps (about a tenth of the period), and every bank's
 # macros 30 to 120 ps ahead of its input registers.
 
-set ::flow_corners {slow fast}
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set ::env(PNR_DIR)   [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
-set ::env(SYNTH_DIR) [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
-set ::env(FLOW_THREADS) [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-source $project_dir/flow/scripts/setup.tcl
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+source $project_dir/flow/scripts/corner.tcl
 
-read_db [file normalize $::env(CHECK_ODB)]
-design_settings
-set_propagated_clock [all_clocks]
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+read_corner_liberty $corner
+set odb_file [file normalize $::env(CHECK_ODB)]
+read_db $odb_file
 
 set insertion_limit 450.0
 set skew_limit      120.0
 set lead_min        30.0
 set lead_max        120.0
 
+# A routed database is extracted through a SPEF beside it, an unrouted one
+# estimated from placement.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
+set ::env(SIGNOFF_MODE) func
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_routed_timing [file rootname $odb_file].clock.spef $project_dir/flow/sdc/vpe_tile.sdc
 } else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $project_dir/flow/sdc/vpe_tile.sdc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 
@@ -74,22 +79,16 @@ proc mean {values} {
   return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Early arrivals give FF, late ones SS, as the fast corner is early and the
-# slow corner late at every pin.
-puts "clock_report: [file normalize $::env(CHECK_ODB)], [llength $registers] registers, routed $routed"
-foreach {corner side} {SS max FF min} {
-  set times [arrivals $registers $side]
-  set low  [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  set insertion [mean $times]
-  puts [format "%s  insertion mean %.1f ps, min %.1f, max %.1f" $corner $insertion $low $high]
-  judge [expr {$high <= $insertion_limit}] [format "%s insertion delay %.1f ps at most %.0f" $corner $high $insertion_limit]
-  judge [expr {$high - $low <= $skew_limit}] [format "%s register skew %.1f ps at most %.0f" $corner [expr {$high - $low}] $skew_limit]
-
-  set order [lsort -real -indices $times]
-  foreach {label index} [list earliest [lindex $order 0] latest [lindex $order end]] {
-    puts [format "      %-8s %7.1f ps  %s" $label [lindex $times $index] [lindex $registers $index]]
-  }
+puts "clock_report: $odb_file at $corner, [llength $registers] registers, routed $routed"
+set times [lmap pin $registers { get_property [get_pins $pin] arrival_max_rise }]
+set low  [tcl::mathfunc::min {*}$times]
+set high [tcl::mathfunc::max {*}$times]
+puts [format "%s  insertion mean %.1f ps, min %.1f, max %.1f" $corner [mean $times] $low $high]
+judge [expr {$high <= $insertion_limit}] [format "%s insertion delay %.1f ps at most %.0f" $corner $high $insertion_limit]
+judge [expr {$high - $low <= $skew_limit}] [format "%s register skew %.1f ps at most %.0f" $corner [expr {$high - $low}] $skew_limit]
+set order [lsort -real -indices $times]
+foreach {label index} [list earliest [lindex $order 0] latest [lindex $order end]] {
+  puts [format "      %-8s %7.1f ps  %s" $label [lindex $times $index] [lindex $registers $index]]
 }
 
 # =============================================================================
@@ -100,11 +99,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set prefix u_memory.u_store.u_bank$bank
   set bank_registers [lsearch -all -inline -glob $registers "$prefix.*"]
   set bank_macros    [lsearch -all -inline -glob $macro_pins "$prefix.*"]
-  foreach {corner side} {SS max FF min} {
-    set lead [expr {[mean [arrivals $bank_registers $side]] - [mean [arrivals $bank_macros $side]]}]
-    judge [expr {$lead >= $lead_min && $lead <= $lead_max}] \
-      [format "bank %d macros %.1f ps ahead at %s, %.0f to %.0f" $bank $lead $corner $lead_min $lead_max]
-  }
+  set lead [expr {[mean [arrivals $bank_registers max]] - [mean [arrivals $bank_macros max]]}]
+  judge [expr {$lead >= $lead_min && $lead <= $lead_max}] \
+    [format "bank %d macros %.1f ps ahead at %s, %.0f to %.0f" $bank $lead $corner $lead_min $lead_max]
 }
 
 if {$misses} {

@@ -2,13 +2,13 @@
 # report_final.tcl : routed timing groups, clock tree and pictures
 # =============================================================================
 
-set ::flow_corners {slow fast}
-set ::clock_tree_built 1
+# SS alone, from the routed parasitics. Sign-off times every mode and
+# corner, so this report holds the groups that the plan watches.
 source [file join [file dirname [info script]] setup.tcl]
-load_design 6_final.odb
-set_propagated_clock [all_clocks]
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source [file join [file dirname [info script]] corner.tcl]
+read_db $pnr_dir/6_final.odb
+file delete $pnr_dir/6_final.spef
+read_routed_timing $pnr_dir/6_final.spef $project_dir/flow/sdc/vpe_tile.sdc
 set timing_report $report_dir/timing_final.txt
 
 proc report_group {title args} {
@@ -16,7 +16,7 @@ proc report_group {title args} {
   set channel [open $timing_report a]
   puts $channel "\n=== $title\n"
   close $channel
-  report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 {*}$args >> $timing_report
 }
 
@@ -25,24 +25,19 @@ proc report_group {title args} {
 # =============================================================================
 
 set channel [open $timing_report w]
-puts $channel "vpe_tile routed timing, flow mode, extracted parasitics\n"
+puts $channel "vpe_tile routed timing at SS, flow mode, extracted parasitics\n"
 close $channel
 
-foreach corner {slow fast} {
-  set channel [open $timing_report a]
-  puts $channel "\n--- corner $corner"
-  close $channel
-  report_worst_slack -max -corner $corner -digits 1 >> $timing_report
-  report_worst_slack -min -corner $corner -digits 1 >> $timing_report
-  report_tns -digits 1                              >> $timing_report
-  report_clock_skew -setup -corner $corner -digits 1 >> $timing_report
-  report_clock_skew -hold  -corner $corner -digits 1 >> $timing_report
-}
+report_worst_slack -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1              >> $timing_report
+report_clock_skew -setup -digits 1 >> $timing_report
+report_clock_skew -hold -digits 1  >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_design_area >> $timing_report
 
 # =============================================================================
-# Critical groups, SS
+# Critical groups
 # =============================================================================
 
 report_group "worst paths" -group_path_count 5
@@ -54,9 +49,9 @@ report_group "macro output through the crossbar in X" -from [get_cells *u_macro]
 report_group "ring tap from row_in_ and col_in_" -from [get_ports {row_in_* col_in_*}]
 
 set channel [open $timing_report a]
-puts $channel "\n=== worst hold paths, FF\n"
+puts $channel "\n=== worst hold paths at SS\n"
 close $channel
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 >> $timing_report
 
 # =============================================================================

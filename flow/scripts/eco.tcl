@@ -1,0 +1,209 @@
+# =============================================================================
+# eco.tcl : routed-database fixes on extracted parasitics at SS
+# =============================================================================
+
+# Placement estimates missed a few nets over the slew limit, a few port
+# inputs short of hold at FF, one setup endpoint and the SRAM clock lead of
+# some banks. Each is fixed here on the routed database, from the extracted
+# parasitics, with as few cell changes as possible, and only the nets whose
+# pins change are routed again.
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corner.tcl]
+read_db $pnr_dir/5_route.odb
+read_routed_timing $pnr_dir/5_route.spef $project_dir/flow/sdc/vpe_tile.sdc
+design_settings
+set_propagated_clock [all_clocks]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Every net whose pins change below is routed again. A net's signature
+# holds its pins with their cells, places and orientations.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set signatures_before [net_signatures]
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+
+set fast_list {}
+set channel [open $report_dir/eco_fast.txt]
+foreach line [split [read $channel] "\n"] {
+  if {$line ne ""} { lappend fast_list $line }
+}
+close $channel
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+global_route -start_incremental
+
+# =============================================================================
+# SRAM clock taps
+# =============================================================================
+
+foreach line $fast_list {
+  if {[lindex $line 0] ne "tap"} continue
+  lassign $line - bank tap_name
+  set buffer [$block findInst u_memory.u_store.u_bank${bank}_sram_clock_buffer]
+  set input [$buffer findITerm A]
+  set old_tap [[$input getNet] getName]
+  $input disconnect
+  $input connect [$block findNet $tap_name]
+  utl::report "eco: bank $bank SRAM clock moved from $old_tap to $tap_name"
+}
+
+# =============================================================================
+# Scan output buffers
+# =============================================================================
+
+# The chains end on flops stitched after the ports were buffered, so each
+# scan output gets its own buffer at the pin.
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_ports "scan_out\[$index\]"] \
+    -location [list [expr {$x - 2.0}] $y] -buffer_name scan_out_buffer_$index
+}
+
+# =============================================================================
+# Slew
+# =============================================================================
+
+# A buffer or inverter that drives a net over the limit is sized up. Any
+# other driver gets a buffer beside it for all its loads.
+with_output_to_variable slew_text { report_check_types -max_slew -violators }
+set slew_nets {}
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    dict set slew_nets [$net getName] $net
+  }
+}
+set stronger {
+  BUF  BUFx16f_ASAP7_75t_L
+  INV  INVx8_ASAP7_75t_L
+}
+dict for {name net} $slew_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set kind [[$driver getMaster] getName]
+  regexp {^([A-Z]+)} $kind -> family
+  if {[dict exists $stronger $family]} {
+    $driver swapMaster [$db findMaster [dict get $stronger $family]]
+    utl::report "eco: slew on $name, driver [$driver getName] $kind sized to [dict get $stronger $family]"
+  } else {
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+    }]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      -location [location_of $driver] -buffer_name slew_buffer
+    utl::report "eco: slew on $name, driver [$driver getName] $kind, buffer for [llength $loads] loads"
+  }
+}
+
+# =============================================================================
+# Setup
+# =============================================================================
+
+# RVT cells on a path under the margin become LVT. The two flavours share
+# their footprint and pins, so nothing moves.
+set setup_margin 5.0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $setup_margin] {
+  set swapped 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set kind [[$inst getMaster] getName]
+    if {![regexp {^(.*)_R$} $kind -> base]} continue
+    set lvt [$db findMaster ${base}_L]
+    if {$lvt eq "NULL"} continue
+    $inst swapMaster $lvt
+    incr swapped
+  }
+  utl::report [format "eco: setup %.1f ps at %s, %d cells to LVT" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]] $swapped]
+}
+
+# =============================================================================
+# Hold
+# =============================================================================
+
+# Each endpoint under the hold margin at FF gets delay buffers on its data
+# pin, about 9 ps each at FF, where its setup slack at SS allows.
+set hold_margin 5.0
+set buffer_delay 9.0
+set hold_count 0
+foreach line $fast_list {
+  if {[lindex $line 0] ne "hold"} continue
+  lassign $line - pin_name slack
+  set pin [get_pins $pin_name]
+  set setup [get_property $pin slack_max]
+  set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+  if {$setup < $count * 20.0 + 20.0} {
+    utl::warn FLW 22 "eco: hold $slack ps at $pin_name left, setup slack $setup ps"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [location_of [$iterm getInst]] -buffer_name hold_eco
+    incr hold_count
+  }
+}
+utl::report "eco: $hold_count hold buffers"
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# =============================================================================
+# Incremental route
+# =============================================================================
+
+set signatures_after [net_signatures]
+set rerouted 0
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+utl::report "eco: $rerouted nets to route again"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/antenna_eco.txt
+
+save_design 5_eco.odb

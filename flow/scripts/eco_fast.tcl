@@ -1,0 +1,77 @@
+# =============================================================================
+# eco_fast.tcl : hold and SRAM clock lead of the routed tile at FF
+# =============================================================================
+
+# Extracts the routed database once, for both ECO sessions, and lists at FF
+# every hold endpoint under the margin and each bank's SRAM clock tap.
+set pnr_dir    [file normalize $::env(PNR_DIR)]
+set report_dir $pnr_dir/reports
+set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join [file dirname [info script]] corner.tcl]
+
+set_thread_count $::env(FLOW_THREADS)
+read_corner_liberty FF
+read_db $pnr_dir/5_route.odb
+read_routed_timing $pnr_dir/5_route.spef $project_dir/flow/sdc/vpe_tile.sdc
+
+set block [ord::get_db_block]
+set hold_margin      5.0
+set lead_min         30.0
+set buffer_allowance 8.0
+set wire_allowance   4.0
+
+set channel [open $report_dir/eco_fast.txt w]
+
+# =============================================================================
+# Hold
+# =============================================================================
+
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+  set pin [get_full_name [get_property $path_end endpoint]]
+  puts $channel [format "hold %s %.2f" $pin [get_property $path_end slack]]
+}
+
+# =============================================================================
+# SRAM clock lead
+# =============================================================================
+
+proc mean {values} {
+  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+# A bank short of the lead moves its SRAM clock buffer up the tree to the
+# first tap whose own arrival leaves room for the lead, the buffer and its
+# new wire.
+for {set bank 0} {$bank < 8} {incr bank} {
+  set prefix u_memory.u_store.u_bank$bank
+  set buffer [$block findInst ${prefix}_sram_clock_buffer]
+  set registers [lmap inst [$block getInsts] {
+    expr {[string match "$prefix.*_q*" [$inst getName]] ? [get_pins "[$inst getName]/CLK"] : [continue]}
+  }]
+  set macros [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/clk" : [continue]}
+  }]
+  set register_arrival [mean [lmap pin $registers {arrival $pin}]]
+  set lead [expr {$register_arrival - [mean [lmap pin $macros {arrival [get_pins $pin]}]]}]
+  puts $channel [format "lead %d %.2f" $bank $lead]
+  if {$lead >= $lead_min} continue
+
+  set tap [[$buffer findITerm A] getNet]
+  while {1} {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      utl::error FLW 21 "eco_fast: bank $bank finds no tree level with room for a $lead_min ps lead"
+    }
+    set tap [[[$driver getInst] findITerm A] getNet]
+    set room [expr {$register_arrival - [arrival [get_pins -of_objects [get_nets [$tap getName]] -filter "direction == output"]]}]
+    if {$room >= $lead_min + $buffer_allowance + $wire_allowance} break
+  }
+  puts $channel "tap $bank [$tap getName]"
+}
+close $channel
+puts "eco_fast: [exec grep -c ^hold $report_dir/eco_fast.txt] hold endpoints under $hold_margin ps"
