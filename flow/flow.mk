@@ -141,8 +141,6 @@ $(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/finish.md5
 	$(call run_stage,flow/scripts/finish.tcl,$@)
 
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
-
 # The layer file names its LEFs relative to the DEF's folder, so both stay in
 # the build folder. The SRAM macro has no layout in the kit and streams as an
 # empty cell.
@@ -158,7 +156,8 @@ $(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR)
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
+# The final stage writes the DEF and the netlist beside its database.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=vpe_tile \
 	  -rd in_def=$(PNR_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
