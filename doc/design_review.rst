@@ -51,8 +51,8 @@ B3   port times did not add up across an       medium   output delay of period l
      abutment (1,442 ps against 1,141 ps)               less the neighbour's input budget
 B4   cell estimate without tree, hold and      medium   estimate with allowance, sizing on the       cell counts in the runs table
      repair cells                                       placed count
-B5   SRAM hold under-planned, two buffers on   medium   SRAM clock pins set at least 30 ps ahead     hold at the macro pins at FF
-     each of 1,184 macro inputs                         of the bank registers at FF
+B5   SRAM hold under-planned, two buffers on   medium   SRAM clock pins set at least 30 ps ahead     SRAM clock lead in ``make clock-report``,
+     each of 1,184 macro inputs                         of the bank registers at FF                  sign-off hold at FF
 ==== ========================================= ======== ============================================ ==========================================
 
 3 Second review

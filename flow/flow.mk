@@ -26,6 +26,14 @@ define run_stage
 	  || { tail -40 $(PNR_DIR)/logs/$(notdir $(basename $(2))).log; exit 1; }
 endef
 
+# An ECO session takes its databases from the environment.
+define run_eco
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@echo "openroad $(1) ($(3))"
+	@$(3) $(OPENROAD_STAGE) $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/logs/$(2).log; exit 1; }
+endef
+
 # Detailed routing is the one stage that scales with threads. Its count is
 # pinned as well, so that a run repeats exactly.
 $(PNR_DIR)/5_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
@@ -132,10 +140,14 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb $(STAMP_DIR)/detail_route.md5
 # The FF session extracts the routed database and lists hold endpoints and
 # SRAM clock taps; the SS session makes the changes and routes them.
 $(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_fast.tcl flow/scripts/corner.tcl $(FLOW_COMMON)))
+# Changes move the clock and their neighbours' loads a little, so a second
+# round mends what the first one left.
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
-	@rm -f $(PNR_DIR)/5_route.spef
-	$(call run_stage,flow/scripts/eco_fast.tcl,$(PNR_DIR)/reports/eco_fast.txt)
-	$(call run_stage,flow/scripts/eco.tcl,$@)
+	@rm -f $(PNR_DIR)/5_route.spef $(PNR_DIR)/5_eco1.spef
+	$(call run_eco,flow/scripts/eco_fast.tcl,eco_fast_5_route,ECO_INPUT=5_route.odb)
+	$(call run_eco,flow/scripts/eco.tcl,5_eco1,ECO_INPUT=5_route.odb ECO_OUTPUT=5_eco1.odb)
+	$(call run_eco,flow/scripts/eco_fast.tcl,eco_fast_5_eco1,ECO_INPUT=5_eco1.odb)
+	$(call run_eco,flow/scripts/eco.tcl,5_eco,ECO_INPUT=5_eco1.odb ECO_OUTPUT=5_eco.odb)
 
 $(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/finish.md5

@@ -9,12 +9,17 @@ vpe_tile runs
 1 Runs
 ======
 
-Every run below took the complete RTL. Timing is at SS with scan flops,
-clock gates, 5% derates and 35 ps setup uncertainty, on estimated parasitics
-and an ideal clock, so hold is shown before any repair. Overflow is the
-global router's on the placed design with the clock net left out. Area is
-the design area (cells, taps and macros) and cells are the placed standard
-cells without taps.
+Every run below took the complete RTL. Up to run 5, timing is at SS with
+scan flops, clock gates, 5% derates and 35 ps setup uncertainty, on
+estimated parasitics and an ideal clock, so hold is shown before any
+repair, and overflow is the global router's on the placed design with the
+clock net left out. From run 6 on, the figures are the sign-off run's:
+setup and hold are the worst over both modes and the SS, TT and FF corners
+on extracted parasitics, DRC is the kit's deck and the router's checker
+together, and overflow is that of the flow's global route. Area is the
+design area (cells, taps and macros) up to run 5, and cells and macros
+without taps and fill from run 6 on. Cells are the placed standard cells
+without taps and fill.
 
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   area um2    cells
@@ -24,14 +29,18 @@ run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   are
 3     e596f8c  placement         0.0      0.0      -8.2     0          n/a   21,050      69,321
 4     a760d83  placement         0.0      0.0      -8.2     0          n/a   21,072      69,376
 5     6355ccf  placement         0.0      0.0      -8.2     0          n/a   21,072      69,376
+6     d71538e  sign-off          -1.4     -1.4     -9.6     0          0     21,561      76,025
+7     3c43a04  sign-off, ECO     -8.8     -29.1    -2.1     0          0     21,566      76,083
+8     @C8@  sign-off, 2 ECOs  @W8@     @T8@     @H8@     0          @D8@     @A8@        @N8@
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 
 Run 1 had a register file of 16 entries, the later runs 12. Run 2 repeated
 global placement with the first fixes of run 1 and was stopped when the
 register file changed to 12 entries, which run 3 then took with the same
 flow. Run 5 restarted from the global placement of run 4. The worst slack
-was +1.3 ps in run 3, +3.7 ps in run 4 and +28.3 ps in run 5. No run was
-routed, so there is no DRC count yet.
+was +1.3 ps in run 3, +3.7 ps in run 4 and +28.3 ps in run 5. Run 6 took
+run 5 through the clock tree, routing and the GDS. Runs 7 and 8 added one
+and then two ECO rounds on the routed database of run 6.
 
 2 Records
 =========
@@ -52,4 +61,8 @@ record                            decision
 ``size_entries.rst``              register-file size from the cell counts
 ``bench_first_integration.rst``   testbench at integration
 ``scan_shift.rst``                scan shift through all 8 chains of run 5
+``run6_first_full_pass.rst``      clock tree, routing and the first sign-off run
+``run7_routed_eco.rst``           ECO on extracted parasitics, one corner a session
+``run8_signoff.rst``              second ECO round and the sign-off run of record
+``rtl_freeze.rst``                the frozen RTL and its sizes
 ================================= ==================================================

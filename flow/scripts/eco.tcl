@@ -9,8 +9,10 @@
 # pins change are routed again.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corner.tcl]
-read_db $pnr_dir/5_route.odb
-read_routed_timing $pnr_dir/5_route.spef $project_dir/flow/sdc/vpe_tile.sdc
+set eco_input  [file rootname $::env(ECO_INPUT)]
+set eco_output $::env(ECO_OUTPUT)
+read_db $pnr_dir/$eco_input.odb
+read_routed_timing $pnr_dir/$eco_input.spef $project_dir/flow/sdc/vpe_tile.sdc
 design_settings
 set_propagated_clock [all_clocks]
 
@@ -39,7 +41,7 @@ set masters_before {}
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
 set fast_list {}
-set channel [open $report_dir/eco_fast.txt]
+set channel [open $report_dir/eco_fast_$eco_input.txt]
 foreach line [split [read $channel] "\n"] {
   if {$line ne ""} { lappend fast_list $line }
 }
@@ -86,8 +88,9 @@ for {set index 0} {$index < 8} {incr index} {
 # Slew
 # =============================================================================
 
-# A buffer or inverter that drives a net over the limit is sized up. Any
-# other driver gets a buffer beside it for all its loads.
+# A net over the limit at SS, or at FF in the fast session's list, is
+# mended here. A buffer or inverter that drives it is sized up once, and
+# otherwise the net gets a buffer for all its loads.
 with_output_to_variable slew_text { report_check_types -max_slew -violators }
 set slew_nets {}
 foreach line [split $slew_text "\n"] {
@@ -95,6 +98,9 @@ foreach line [split $slew_text "\n"] {
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
     dict set slew_nets [$net getName] $net
   }
+}
+foreach line $fast_list {
+  if {[lindex $line 0] eq "slew"} { dict set slew_nets [lindex $line 1] [$block findNet [lindex $line 1]] }
 }
 set stronger {
   BUF  BUFx16f_ASAP7_75t_L
@@ -104,15 +110,30 @@ dict for {name net} $slew_nets {
   set driver [[$net getFirstOutput] getInst]
   set kind [[$driver getMaster] getName]
   regexp {^([A-Z]+)} $kind -> family
-  if {[dict exists $stronger $family]} {
+  if {[dict exists $stronger $family] && $kind ne [dict get $stronger $family]} {
     $driver swapMaster [$db findMaster [dict get $stronger $family]]
     utl::report "eco: slew on $name, driver [$driver getName] $kind sized to [dict get $stronger $family]"
   } else {
-    set loads [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
-    }]
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [location_of [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+
+    # A weak driver gets the buffer beside it, to drive the long wire. A
+    # driver that is already the strongest gets it among its loads, so that
+    # it drives one wire to the buffer and the buffer the local loads.
+    set place [location_of $driver]
+    if {[dict exists $stronger $family]} {
+      set place [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    }
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
-      -location [location_of $driver] -buffer_name slew_buffer
+      -location $place -buffer_name slew_buffer
     utl::report "eco: slew on $name, driver [$driver getName] $kind, buffer for [llength $loads] loads"
   }
 }
@@ -121,8 +142,9 @@ dict for {name net} $slew_nets {
 # Setup
 # =============================================================================
 
-# RVT cells on a path under the margin become LVT. The two flavours share
-# their footprint and pins, so nothing moves.
+# Cells on a path under the margin become LVT, and those of drive 1 get
+# drive 2 where the library has it. A flavour change keeps the footprint,
+# a size change moves the cell in legalization.
 set setup_margin 5.0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $setup_margin] {
@@ -132,13 +154,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
     if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set kind [[$inst getMaster] getName]
-    if {![regexp {^(.*)_R$} $kind -> base]} continue
-    set lvt [$db findMaster ${base}_L]
-    if {$lvt eq "NULL"} continue
-    $inst swapMaster $lvt
+    regexp {^(.*)_[LR]$} $kind -> base
+    set faster [$db findMaster [regsub {x1$} $base x2]_L]
+    if {$faster eq "NULL"} { set faster [$db findMaster ${base}_L] }
+    if {$faster eq "NULL" || [$faster getName] eq $kind} continue
+    $inst swapMaster $faster
     incr swapped
   }
-  utl::report [format "eco: setup %.1f ps at %s, %d cells to LVT" [get_property $path_end slack] \
+  utl::report [format "eco: setup %.1f ps at %s, %d cells faster" [get_property $path_end slack] \
     [get_full_name [get_property $path_end endpoint]] $swapped]
 }
 
@@ -206,4 +229,4 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/antenna_eco.txt
 
-save_design 5_eco.odb
+save_design $eco_output

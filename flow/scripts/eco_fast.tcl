@@ -3,16 +3,19 @@
 # =============================================================================
 
 # Extracts the routed database once, for both ECO sessions, and lists at FF
-# every hold endpoint under the margin and each bank's SRAM clock tap.
+# every hold endpoint under the margin, every net over the slew limit and
+# each bank's SRAM clock tap. ECO_INPUT names the database.
 set pnr_dir    [file normalize $::env(PNR_DIR)]
 set report_dir $pnr_dir/reports
 set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join [file dirname [info script]] corner.tcl]
 
+set eco_input [file rootname $::env(ECO_INPUT)]
+
 set_thread_count $::env(FLOW_THREADS)
 read_corner_liberty FF
-read_db $pnr_dir/5_route.odb
-read_routed_timing $pnr_dir/5_route.spef $project_dir/flow/sdc/vpe_tile.sdc
+read_db $pnr_dir/$eco_input.odb
+read_routed_timing $pnr_dir/$eco_input.spef $project_dir/flow/sdc/vpe_tile.sdc
 
 set block [ord::get_db_block]
 set hold_margin      5.0
@@ -20,7 +23,7 @@ set lead_min         30.0
 set buffer_allowance 8.0
 set wire_allowance   4.0
 
-set channel [open $report_dir/eco_fast.txt w]
+set channel [open $report_dir/eco_fast_$eco_input.txt w]
 
 # =============================================================================
 # Hold
@@ -30,6 +33,17 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
                     -slack_max $hold_margin] {
   set pin [get_full_name [get_property $path_end endpoint]]
   puts $channel [format "hold %s %.2f" $pin [get_property $path_end slack]]
+}
+
+# =============================================================================
+# Slew
+# =============================================================================
+
+with_output_to_variable slew_text { report_check_types -max_slew -violators }
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    puts $channel "slew [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName]"
+  }
 }
 
 # =============================================================================
@@ -74,4 +88,4 @@ for {set bank 0} {$bank < 8} {incr bank} {
   puts $channel "tap $bank [$tap getName]"
 }
 close $channel
-puts "eco_fast: [exec grep -c ^hold $report_dir/eco_fast.txt] hold endpoints under $hold_margin ps"
+puts "eco_fast: [exec grep -c ^hold $report_dir/eco_fast_$eco_input.txt] hold endpoints under $hold_margin ps"
