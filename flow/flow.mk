@@ -182,8 +182,9 @@ VIEW_DIR := build/views
 
 views: $(VIEW_DIR)/vpe_tile.gds $(VIEW_DIR)/vpe_tile_ff.lib $(VIEW_DIR)/vpe_tile_tt.lib
 
-$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl
+$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/corner.tcl
 	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
+	@rm -f $(VIEW_DIR)/vpe_tile.spef
 	VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/views_ss.log; exit 1; }
 

@@ -15,14 +15,8 @@ set suffix      [string tolower $corner]
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $view_dir
 
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${version}.lib*]
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
-
+source [file join [file dirname [info script]] corner.tcl]
+read_corner_liberty $corner
 read_db $pnr_dir/6_final.odb
 
 # =============================================================================
@@ -32,22 +26,19 @@ read_db $pnr_dir/6_final.odb
 # The functional mode with the built tree. The top gives the real drivers,
 # so the inputs are taken as ideal here; a driving cell would be counted into
 # every input arc of the model.
-set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-read_sdc $project_dir/flow/sdc/vpe_tile.sdc
-set_propagated_clock [all_clocks]
+read_routed_timing $view_dir/vpe_tile.spef $project_dir/flow/sdc/vpe_tile.sdc
 set_drive 0 [all_inputs]
 
 # =============================================================================
-# Parasitics and views
+# Views
 # =============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name vpe_tile_$suffix $view_dir/vpe_tile_$suffix.lib
 
-# The corner-free views come with the slow corner's session.
+# The corner-free views come with the slow corner's session, which also
+# extracts the SPEF that the other corners read.
 if {$corner eq "SS"} {
-  write_spef $view_dir/vpe_tile.spef
   write_sdc -no_timestamp $view_dir/vpe_tile.sdc
   write_abstract_lef -bloat_occupied_layers $view_dir/vpe_tile.lef
   write_verilog $view_dir/vpe_tile.v
