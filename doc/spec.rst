@@ -370,11 +370,14 @@ the tile, each rail on a 50 um pitch and each bump fed as its pad footprint
 on the M9 straps under it, with each macro taken at 2.0 mW. The limit is 2% for
 each rail.
 
-The bumps form a 4 x 4 array for each rail, centred on the die, with the
-ground array offset by half a pitch in both directions. Each bump sits over
-the nearest M9 strap of its net, and its 16 um pad feeds every strap of that
-net under it at 2 um steps. ``scripts/bump_sources.tcl`` writes these feed
-points into the sign-off configuration from the power grid.
+The bumps form a 4 x 4 array for each rail, with the power array 12.5 um
+below and left of the die's centre and the ground array offset by half a
+pitch in both directions. The M9 straps repeat every 21.6 um for each net,
+which does not divide the bump pitch, so each bump is moved sideways onto
+the nearest M9 strap of its net, by at most 10.8 um. Its 16 um pad then
+feeds every strap of that net under it at 2 um steps.
+``scripts/bump_sources.tcl`` writes these feed points into the sign-off
+configuration from the power grid.
 
 8 Budgets
 =========

@@ -26,8 +26,10 @@ balance them. Each bank's SRAM clock buffer took the lowest tree level that
 gave 30 ps of lead at FF on estimated wires (levels 5 to 7, 31 to 47 ps).
 
 Timing repair after the tree at SS and FF together, on estimated
-parasitics, gave the figures below. Most of the 5,307 hold buffers sit on
-scan paths, whose chains are stitched by location across leaf clusters.
+parasitics, gave the figures below. The worst hold endpoints were scan
+inputs, whose chains are stitched by location across leaf clusters. In the
+final database of run 8, 3,634 of the 5,525 hold buffers sit on strings
+that end at a scan input or scan enable.
 
 ============================ ============= =============
 quantity                     before repair after repair
