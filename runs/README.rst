@@ -31,7 +31,7 @@ run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   are
 5     6355ccf  placement         0.0      0.0      -8.2     0          n/a   21,072      69,376
 6     d71538e  sign-off          -1.4     -1.4     -9.6     0          0     21,561      76,025
 7     3c43a04  sign-off, ECO     -8.8     -29.1    -2.1     0          0     21,566      76,083
-8     @C8@  sign-off, 2 ECOs  @W8@     @T8@     @H8@     0          @D8@     @A8@        @N8@
+8     b20aff6  sign-off, 2 ECOs  +11.2    0.0      +5.0     0          0     21,571      76,144
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 
 Run 1 had a register file of 16 entries, the later runs 12. Run 2 repeated

@@ -6,15 +6,15 @@ vpe_tile,bench_mac_per_cycle,1
 vpe_tile,bench_mem_per_cycle,1
 vpe_tile,bench_return_hop_cycles,1
 vpe_tile,bench_row_hop_cycles,1
-vpe_tile,cell_area_um2,10330.6
+vpe_tile,cell_area_um2,10335.5
 vpe_tile,core_area_um2,41665
 vpe_tile,die_area_um2,43447.2
 vpe_tile,excepted_endpoints,0
 vpe_tile,exceptions,2
-vpe_tile,hold_slack_ns,-0.002066
+vpe_tile,hold_slack_ns,0.005024
 vpe_tile,period_ns,1.176
-vpe_tile,power_mw,102.764
-vpe_tile,setup_slack_ns,-0.008828
+vpe_tile,power_mw,102.78
+vpe_tile,setup_slack_ns,0.011166
 vpe_tile,synth_cells,69046
 vpe_tile,timed_endpoints,48096
-vpe_tile,wire_length_um,837253
+vpe_tile,wire_length_um,837372
