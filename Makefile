@@ -8,7 +8,7 @@ SIGNOFF_J  ?= 8
 
 .PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
         scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-        check-final check-final-selftest bumps check-bumps own-checks signoff clean
+        check-final check-final-selftest bumps check-bumps check-bumps-selftest own-checks signoff clean
 
 all: build/pnr/6_final.gds
 
@@ -66,18 +66,27 @@ check-final-selftest: $(FINAL_ODB)
 	! CHECK_ODB=build/checks/floorplan_bad.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The bump feed points are generated from the power grid and committed, so
-# a fresh copy must equal the committed one.
+# The bump feed points are generated from the power grid at the array offset
+# that gave the worst drop (runs/grid_offsets.rst) and committed. The check
+# holds the committed file to the array and to the nets' straps.
+BUMP_OFFSET ?= 0 0
+
 bumps: build/pnr/2_pdn.odb
-	CHECK_ODB=build/pnr/2_pdn.odb BUMPS_TOML=signoff/vpe_tile.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMPS_TOML=signoff/vpe_tile.bumps.toml \
+	  $(OPENROAD) scripts/bump_sources.tcl
 
 check-bumps: build/pnr/2_pdn.odb
+	CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMP_CHECK=1 BUMPS_TOML=signoff/vpe_tile.bumps.toml \
+	  $(OPENROAD) scripts/bump_sources.tcl
+
+check-bumps-selftest: build/pnr/2_pdn.odb
 	@mkdir -p build/checks
-	CHECK_ODB=build/pnr/2_pdn.odb BUMPS_TOML=build/checks/bumps.toml $(OPENROAD) scripts/bump_sources.tcl
-	diff signoff/vpe_tile.bumps.toml build/checks/bumps.toml
+	sed -f tests/cases/bumps_bad.sed signoff/vpe_tile.bumps.toml > build/checks/bumps_bad.toml
+	! CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMP_CHECK=1 BUMPS_TOML=build/checks/bumps_bad.toml \
+	  $(OPENROAD) scripts/bump_sources.tcl
 
 own-checks: check-final check-final-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps
+            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps check-bumps-selftest
 
 # =============================================================================
 # Sign-off
@@ -123,3 +132,4 @@ clean:
 	rm -rf build/*
 
 -include flow/flow.mk
+-include eco/eco.mk

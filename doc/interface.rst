@@ -437,18 +437,19 @@ That keeps the order of one sender's words the same at every receiver.
 
 The receiver that is d taps after the sender (d from 1 to 7) sees ``hops`` of
 8 - d and owns bit d - 1 of ``got``. It captures a word whose bit is clear
-into its 4-entry receive FIFO and sets the bit. When the FIFO is full it
+into its 6-entry receive FIFO and sets the bit. When the FIFO is full it
 leaves the bit clear, and it is then blocked on that sender. It notes the slot
 of the refused word, refuses every other word of that sender, and captures
 the refused word when it comes round again, which unblocks the sender. A
 receiver whose receive enable is clear, or whose tile is in reset, sets its
 bit without capturing, and a disabled receiver clears its blocked state when
 the refused slot passes. A RECV popping the FIFO in the same cycle counts as
-room for the word at the tap. A RECV frees its entry in stage X, so an entry
-is held for about five cycles and four entries take a word in at most four
-cycles of five. A sender streaming one word a cycle to receivers that pop as
-fast as they can is therefore refused now and then and its words take a
-second lap.
+room for the word at the tap. An entry is held for six cycles: the word is
+captured in cycle c, the receive count that issue reads shows it in c + 2,
+where a RECV can issue, and that RECV frees the entry in stage X, in
+c + 6. Six entries therefore take one word a cycle, and a tile that issues one
+RECV a cycle receives a stream that a neighbour sends at one word a cycle
+with no word refused.
 
 6.4 Reservation
 ---------------
@@ -476,7 +477,9 @@ both sends and receives on one ring must bound its sends in software. It may
 issue at most four SENDs (the send buffer) between two points at which it has
 received every word that the others send it before those points. Without
 that bound, a tile with a full FIFO and a full send buffer can hold the ring
-while every slot carries words that it refuses.
+while every slot carries words that it refuses. A tile that only receives needs no
+bound: when it issues a RECV every cycle its FIFO refuses no word, even with
+every other tile sending at one word a cycle.
 
 7 Reset
 =======

@@ -89,7 +89,7 @@ memory pipeline    A, M, X and W control of the memory slot                  500
 local store, DMA,  8 banks of two macros, bank input registers,           17,000
 network port       crossbar, 8-entry DMA queue, class buffers and
                    output queues, configuration
-rings (2)          tap, injection, 4-entry send buffer, 4-entry            4,200
+rings (2)          tap, injection, 4-entry send buffer, 6-entry            5,400
                    receive FIFO
 ring return paths, 568 feed-through flip-flops                             1,100
 return channel

@@ -76,10 +76,13 @@ module vpe_ring (
     .full      (send_unused_full)
   );
 
-  // receive FIFO
+  // Receive FIFO: an entry is held from its capture until the RECV that reads
+  // it pops in X, six cycles later, so six entries take a word every cycle.
   logic recv_unused_empty;
 
-  vpe_ring_fifo u_recv (
+  vpe_ring_fifo #(
+    .DEPTH (6)
+  ) u_recv (
     .clk       (clk),
     .core_run  (core_run),
     .push      (capture),

@@ -1,8 +1,10 @@
 // =============================================================================
-// vpe_ring_fifo.sv : four-entry ring word FIFO
+// vpe_ring_fifo.sv : ring word FIFO
 // =============================================================================
 
-module vpe_ring_fifo (
+module vpe_ring_fifo #(
+  parameter int DEPTH = 4
+) (
   input  logic         clk,
   input  logic         core_run,
   input  logic         push,
@@ -13,25 +15,32 @@ module vpe_ring_fifo (
   output logic         full
 );
 
-  logic [127:0] entry [4];
-  logic [1:0]   write_ptr;
-  logic [1:0]   read_ptr;
-  logic [2:0]   used;
+  localparam int PTR_BITS  = $clog2(DEPTH);
+  localparam int USED_BITS = $clog2(DEPTH + 1);
+
+  logic [127:0]         entry [DEPTH];
+  logic [PTR_BITS-1:0]  write_ptr;
+  logic [PTR_BITS-1:0]  read_ptr;
+  logic [USED_BITS-1:0] used;
+
+  function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
+    return (ptr == PTR_BITS'(DEPTH - 1)) ? '0 : ptr + PTR_BITS'(1);
+  endfunction
 
   // pointers
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      write_ptr <= 2'd0;
-      read_ptr  <= 2'd0;
-      used      <= 3'd0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      used      <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 2'd1;
+        write_ptr <= next_ptr(write_ptr);
       end
       if (pop) begin
-        read_ptr <= read_ptr + 2'd1;
+        read_ptr <= next_ptr(read_ptr);
       end
-      used <= used + {2'd0, push} - {2'd0, pop};
+      used <= used + USED_BITS'(push) - USED_BITS'(pop);
     end
   end
 
@@ -43,7 +52,7 @@ module vpe_ring_fifo (
   end
 
   assign head  = entry[read_ptr];
-  assign empty = (used == 3'd0);
-  assign full  = used[2];
+  assign empty = (used == '0);
+  assign full  = (used == USED_BITS'(DEPTH));
 
 endmodule

@@ -5,8 +5,8 @@
 # Judges the built tree of CHECK_ODB in the functional mode at one corner
 # (CLOCK_CORNER, SS or FF), one corner a session as sign-off times them.
 # Limits: insertion delay at most 450 ps, a spread of register clock
-# arrivals of at most 120 ps (about a tenth of the period), and every bank's
-# macros 30 to 120 ps ahead of its input registers.
+# arrivals of at most 50 ps, and every bank's macros 30 to 120 ps ahead of
+# its input registers.
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -19,7 +19,7 @@ set odb_file [file normalize $::env(CHECK_ODB)]
 read_db $odb_file
 
 set insertion_limit 450.0
-set skew_limit      120.0
+set skew_limit      50.0
 set lead_min        30.0
 set lead_max        120.0
 

@@ -6,8 +6,11 @@ cells = 100000                      # ceiling: twice the planned 50,000
 [limits]
 ir_drop_pct = 2.0
 
+# The macro's Liberty view carries 1.345 pJ on each clock edge (2.3 mW at
+# 850 MHz), above the 2.0 mW a macro at full rate of the specification, and
+# the power check adds this figure to the Liberty's.
 [power]
-macro_mw.fakeram_256x64 = 2.0       # each macro at full rate
+macro_mw.fakeram_256x64 = 0.0
 
 [routing]
 top_layer = "M7"
@@ -75,6 +78,18 @@ name = ["row_out_*"]
 modes = ["func"]
 output_ns = [0.0, 0.721]
 
+# ring return paths abut like the forward rings: in at the east and south
+# edges, out at the west and north edges
+[[timing.port]]
+name = ["row_wrap_in_*", "col_wrap_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["row_wrap_out_*", "col_wrap_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.721]
+
 [[timing.port]]
 name = ["net_*"]
 modes = ["func"]
@@ -131,3 +146,13 @@ max = 1
 figure = "bench_return_hop_cycles"
 min = 1
 max = 1
+
+[[goal]]
+figure = "bench_ring_words_per_cycle"
+min = 1.0
+
+# outline at 48% starting utilization of the frozen RTL (208.44 um square,
+# 43,447 um2), with room for the deeper ring receive path
+[[goal]]
+figure = "die_area_um2"
+max = 44200

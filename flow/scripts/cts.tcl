@@ -48,15 +48,88 @@ estimate_parasitics -placement
 report_clock_skew
 
 # =============================================================================
+# Gated branches
+# =============================================================================
+
+# The builder leaves the register file's gated branches 30 to 85 ps ahead of
+# the free registers at SS. Each clock gate takes delay buffers ahead of its
+# clock pin until its registers' mean arrival is within half a buffer of the
+# free registers' mean.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_step   20.0
+
+proc clock_sinks {net through_gates} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend sinks $inst
+    } elseif {[string match BUF* $master] || ($through_gates && [string match ICG* $master])} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet] $through_gates] }
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {insts} {
+  set values [lmap inst $insts { get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise }]
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set gated_sinks {}
+foreach gate $gates {
+  dict set gated_sinks [$gate getName] [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+}
+set free_sinks [clock_sinks $clock_net 0]
+set free_arrival [late_arrival $free_sinks]
+
+foreach gate $gates {
+  set sinks [dict get $gated_sinks [$gate getName]]
+  if {![llength $sinks]} continue
+  set count 0
+  set early [expr {$free_arrival - [late_arrival $sinks]}]
+  while {$early > $delay_step / 2.0 && $count < 6} {
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set name [$gate getName]_delay$count
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set delayed [odb::dbNet_create $block ${name}_clk]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+    set early [expr {$free_arrival - [late_arrival $sinks]}]
+  }
+  utl::report [format "cts: %s %d delay buffers, %d registers %.1f ps from the free mean at SS" \
+    [$gate getName] $count [llength $sinks] $early]
+}
+global_connect
+
+# =============================================================================
 # SRAM clocks
 # =============================================================================
 
 # Each bank's two macros get one buffer in the bank channel, fed from the
 # register tree one or more levels above the leaves of the bank's input
-# registers. The level is the lowest that puts the macros at least 30 ps
-# ahead of those registers at FF, so that the macro inputs need little hold
+# registers. The level is the lowest that puts the macros at least 35 ps
+# ahead of those registers at FF, and delay buffers ahead of the macro buffer
+# bring a larger lead down to 50 ps. Routed wires added up to 25 ps to this
+# estimate, and SS scales the lead by about 1.65, so it stays within 30 to
+# 120 ps at every corner. The macro inputs then need little hold
 # repair and the read path in X gains the same time.
-set lead_min 30.0
+set lead_min 35.0
+set lead_max 50.0
 set buffer_allowance 12.0
 
 proc clock_driver_net {net} {
@@ -134,8 +207,30 @@ for {set bank 0} {$bank < 8} {incr bank} {
   if {$tap eq ""} {
     utl::error FLW 10 "cts: bank $bank finds no tree level $lead_min ps ahead of its registers"
   }
-  utl::report [format "cts: bank %d macros on level %d above %s, %.1f ps ahead at FF" \
-    $bank $level $leaf $lead]
+
+  set delays 0
+  while {$lead > $lead_max && $delays < 6} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master ${prefix}_sram_clock_delay$delays]
+    set delayed [odb::dbNet_create $block ${prefix}_sram_clock_delay${delays}_clk]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation $buffer_x $buffer_y
+    $delay setPlacementStatus PLACED
+    incr delays
+    global_connect
+    estimate_parasitics -placement
+    set macro_arrival [mean [lmap inst $bank_macros { early_arrival "[$inst getName]/clk" }]]
+    set lead [expr {$register_arrival - $macro_arrival}]
+  }
+  set late_lead [expr {[mean [lmap pin $register_pins { get_property [get_pins $pin] arrival_max_rise }]] - \
+    [mean [lmap inst $bank_macros { get_property [get_pins "[$inst getName]/clk"] arrival_max_rise }]]}]
+  utl::report [format "cts: bank %d macros on level %d above %s with %d delay buffers, %.1f ps ahead at FF, %.1f at SS" \
+    $bank $level $leaf $delays $lead $late_lead]
 }
 
 # =============================================================================

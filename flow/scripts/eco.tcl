@@ -69,6 +69,38 @@ foreach line $fast_list {
   utl::report "eco: bank $bank SRAM clock moved from $old_tap to $tap_name"
 }
 
+# A lead over 110 ps at SS takes delay buffers of about 20 ps each ahead of
+# the bank's macro buffer, so that it stays under the 120 ps bound.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set bank 0} {$bank < 8} {incr bank} {
+  set prefix u_memory.u_store.u_bank$bank
+  set buffer [$block findInst ${prefix}_sram_clock_buffer]
+  set registers [lmap inst [$block getInsts] {
+    expr {[string match "$prefix.*_q*" [$inst getName]] ? "[$inst getName]/CLK" : [continue]}
+  }]
+  set macros [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/clk" : [continue]}
+  }]
+  set register_arrival [expr {[::tcl::mathop::+ {*}[lmap pin $registers { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $registers])}]
+  set macro_arrival [expr {[::tcl::mathop::+ {*}[lmap pin $macros { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $macros])}]
+  set lead [expr {$register_arrival - $macro_arrival}]
+  set count [expr {$lead > 110.0 ? int(ceil(($lead - 95.0) / 20.0)) : 0}]
+  for {set index 0} {$index < $count} {incr index} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master ${prefix}_sram_clock_eco_delay$index]
+    set delayed [odb::dbNet_create $block ${prefix}_sram_clock_eco_delay${index}_clk]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+  }
+  utl::report [format "eco: bank %d SRAM clock %.1f ps ahead at SS, %d delay buffers added" $bank $lead $count]
+}
+
 # =============================================================================
 # Scan output buffers
 # =============================================================================

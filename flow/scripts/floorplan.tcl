@@ -37,12 +37,13 @@ if {[llength $macros] != 16} {
 }
 
 # The core holds 8m + 4 rows, so that a macro flush with the top edge in MX
-# has its M4 pins on tracks, as one flush with the bottom edge in R0 has.
+# has its M4 pins on tracks, as one flush with the bottom edge in R0 has. The
+# nearest such count keeps the utilization within 1% of the target.
 set start_utilization 0.48
 set row_height        0.27
 set core_margin       2.16
 set side   [expr {sqrt(($cell_area + $macro_area) / $start_utilization)}]
-set rows   [expr {8 * int(ceil(($side / $row_height - 4) / 8.0)) + 4}]
+set rows   [expr {8 * int(round(($side / $row_height - 4) / 8.0)) + 4}]
 set core   [expr {$rows * $row_height}]
 set die    [expr {$core + 2 * $core_margin}]
 

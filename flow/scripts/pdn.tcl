@@ -25,15 +25,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
 
-# M8 runs east to west, so it can be twice as dense over the two macro rows
-# as over the band between them.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -number_of_straps 4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 \
-  -offset [expr {$macro_rows + 5.0}] -number_of_straps [expr {int(($core - 2 * $macro_rows - 10.0) / 21.6) + 1}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 \
-  -offset [expr {$core - $macro_rows + 2.0}] -number_of_straps 4
+# The chip's bumps stand 50 um apart for each rail, and the tile side is not
+# a whole number of pitches, so every tile of a row sees the array at another
+# offset. M9 straps of each net repeat every 10.8 um, so a 16 um pad covers a
+# whole strap of its own net wherever it falls. Both rails are interleaved
+# alike, half a pitch apart.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
+
+# M8 runs east to west. The macro rows draw about three times the band's
+# current density, so M8 is twice as dense over them.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -number_of_straps 8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 \
+  -offset [expr {$macro_rows + 5.0}] -number_of_straps [expr {int(($core - 2 * $macro_rows - 10.0) / 10.8) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 \
+  -offset [expr {$core - $macro_rows + 2.0}] -number_of_straps 8
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -50,21 +56,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # =============================================================================
 
 # M5 straps cross every macro's M4 supply pins and meet M6 straps above them.
-# M7 and M9 are twice as dense over the macros as over the band. M8 stays in
-# the core grid, since macro straps on it split the core mesh.
+# M7 is twice as dense over the macros as over the band. M8 and M9 stay in the
+# core grid, since macro straps on them would split the core mesh.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 MX MY R180} -halo {0.5 1.0 0.5 1.0}
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.6
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.6
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid macros -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M7 M8}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

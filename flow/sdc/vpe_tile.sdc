@@ -121,3 +121,14 @@ if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 5 -from [get_ports scan_en]
   set_multicycle_path -hold  4 -from [get_ports scan_en]
 }
+
+# The flow keeps 80 ps of setup slack on the bank-select paths of both ports
+# for a late change of the bank index, which adds one gate level after the
+# word address. These paths end at the bank enables and the registered bank
+# indices, or start at the load/store word address. Sign-off times them at
+# the full period.
+if {$sdc_mode eq "flow"} {
+  set bank_select_ends [get_pins -hierarchical {*u_bank*enable_q*/D *u_store.lsu_bank_m*/D *u_store.dma_bank_m*/D}]
+  set_max_delay [expr {$clock_period - 80}] -to $bank_select_ends
+  set_max_delay [expr {$clock_period - 80}] -from [get_cells -hierarchical {*u_mem_pipe.lsu_word*}]
+}
