@@ -20,10 +20,12 @@ package vpe_ring_pkg;
     int serial;
   } word_tag_t;
 
-  localparam int         LAP       = 16;
-  localparam int         TILES     = 8;
-  localparam logic [6:0] GOT_ALL   = 7'h7F;
-  localparam word_tag_t  NO_TAG    = '{sender: -1, serial: -1};
+  localparam int         LAP             = 16;
+  localparam int         TILES           = 8;
+  localparam int         RECEIVE_ENTRIES = 6;
+  localparam int         RESERVE_WAIT    = 8;
+  localparam logic [6:0] GOT_ALL         = 7'h7F;
+  localparam word_tag_t  NO_TAG          = '{sender: -1, serial: -1};
 
   // The reservation check times a DUT word's wait only when the send issued
   // at least this long before the word became the oldest, so the word is
@@ -61,12 +63,13 @@ package vpe_ring_pkg;
 
     // send side
     logic [127:0] buffer_data[$];
-    int           buffer_cycle[$];
     int           serial;
     int           second_lap;
     bit           on_second_lap[int];
     bit           holds_reservation;
+    int           waited;
     int           in_flight;
+    int           last_injection;
 
     // receive side
     int           fifo_depth;
@@ -84,11 +87,13 @@ package vpe_ring_pkg;
     function new(int position, string name);
       this.position          = position;
       this.name              = name;
-      this.serial          = 0;
+      this.serial            = 0;
       this.second_lap        = 0;
       this.holds_reservation = 1'b0;
+      this.waited            = 0;
       this.in_flight         = 0;
-      this.fifo_depth        = 4;
+      this.last_injection    = -1;
+      this.fifo_depth        = RECEIVE_ENTRIES;
       this.sink              = 1'b1;
       this.enable            = 1'b1;
       this.received          = 0;
@@ -118,6 +123,18 @@ package vpe_ring_pkg;
       return (action_send.size() == 0) && (buffer_data.size() == 0) && (in_flight == 0);
     endfunction
 
+    // A reset clears the send buffer, the reservation, the blocks and the
+    // receive FIFO. Words already on the ring keep going.
+    function void reset();
+      buffer_data.delete();
+      fifo.delete();
+      holds_reservation = 1'b0;
+      waited            = 0;
+      for (int i = 0; i < TILES; i++) begin
+        blocked[i] = 1'b0;
+      end
+    endfunction
+
     // program step after the tap, once a cycle
     function void step(int cycle);
       bit popped;
@@ -125,7 +142,6 @@ package vpe_ring_pkg;
       if ((action_send.size() != 0) && (cycle - last_action >= action_delay[0])) begin
         if (action_send[0] && (buffer_data.size() < 4)) begin
           buffer_data.push_back(action_data[0]);
-          buffer_cycle.push_back(cycle);
           void'(action_send.pop_front());
           void'(action_data.pop_front());
           void'(action_delay.pop_front());
@@ -174,6 +190,7 @@ package vpe_ring_pkg;
 
     // every word sent, by sender, for the receivers' checks
     logic [127:0] sent[TILES][$];
+    int           expired_empty;
 
     // DUT send side, as the model predicts it
     logic [127:0] expected_data[$];
@@ -189,6 +206,7 @@ package vpe_ring_pkg;
     int           dut_in_flight;
     int           dut_injections;
     int           dut_last_injection;
+    int           dut_injection_cycle[$];
     int           dut_injection_run;
     int           dut_longest_run;
     int           reservation_limit;
@@ -201,9 +219,12 @@ package vpe_ring_pkg;
     int           dut_last_capture[TILES];
     int           dut_delivered[TILES];
     int           dut_captures;
+    int           dut_capture_cycle[$];
     int           dut_refusals;
     int           dut_reserved;
+    int           dut_given_up;
     int           dut_expired_empty;
+    int           dut_unblocked_disabled;
 
     // state the tile model sets each cycle
     tap_mode_e    mode;
@@ -245,8 +266,9 @@ package vpe_ring_pkg;
       enable_uncertain_previous = 1'b0;
       fifo_exact_previous       = 1'b0;
       fifo_size_previous        = 0;
-      dut_serial              = 0;
-      dut_first_serial        = 0;
+      expired_empty             = 0;
+      dut_serial                = 0;
+      dut_first_serial          = 0;
       dut_second_lap            = 0;
       dut_holds_reservation     = 1'b0;
       dut_reservation_cycle     = 0;
@@ -260,7 +282,9 @@ package vpe_ring_pkg;
       dut_captures              = 0;
       dut_refusals              = 0;
       dut_reserved              = 0;
+      dut_given_up              = 0;
       dut_expired_empty         = 0;
+      dut_unblocked_disabled    = 0;
       mode                      = TAP_NORMAL;
       enable                    = 1'b0;
       enable_uncertain          = 1'b0;
@@ -427,7 +451,7 @@ package vpe_ring_pkg;
           end
         end
         if ((tile.buffer_data.size() != 0) && !tile.holds_reservation && !word.resv
-            && (now - tile.buffer_cycle[0] >= 8)) begin
+            && (tile.waited >= RESERVE_WAIT)) begin
           result.resv            = 1'b1;
           tile.holds_reservation = 1'b1;
         end
@@ -458,6 +482,9 @@ package vpe_ring_pkg;
         free_reserved = 1'b1;
       end else begin
         // an empty reserved slot back at the tile that freed it is free again
+        if (word.resv) begin
+          expired_empty++;
+        end
         result     = empty_word(1'b0);
         result_tag = NO_TAG;
         free       = 1'b1;
@@ -471,18 +498,29 @@ package vpe_ring_pkg;
         result.got   = '0;
         result.resv  = 1'b0;
         result.data  = tile.buffer_data.pop_front();
-        void'(tile.buffer_cycle.pop_front());
-        result_tag.sender   = tile.position;
+        result_tag.sender = tile.position;
         result_tag.serial = tile.serial;
         tile.serial++;
         tile.in_flight++;
+        tile.last_injection = now;
+        tile.waited         = 0;
         if (free_reserved) begin
           tile.holds_reservation = 1'b0;
         end
         sent[tile.position].push_back(result.data);
-      end else if (free_reserved && tile.holds_reservation) begin
+        return;
+      end
+      if (free_reserved && tile.holds_reservation) begin
         // passed for a word on a second lap
         tile.holds_reservation = 1'b0;
+      end
+
+      // Only cycles in which the oldest word could have gone out count
+      // toward a reservation, so a word on a second lap stops the count.
+      if ((tile.buffer_data.size() == 0) || tile.holds_reservation) begin
+        tile.waited = 0;
+      end else if (tile.second_lap == 0) begin
+        tile.waited++;
       end
     endfunction
 
@@ -660,6 +698,7 @@ package vpe_ring_pkg;
             bench_log::fail({where, ", the DUT holds a reservation and lets an empty reserved slot pass"});
           end
           dut_holds_reservation = 1'b0;
+          dut_given_up++;
         end
         dut_injection_run = 0;
         return;
@@ -699,6 +738,7 @@ package vpe_ring_pkg;
       dut_serial++;
       dut_in_flight++;
       dut_injections++;
+      dut_injection_cycle.push_back(now);
       sent[dut].push_back(out.data);
       dut_injection_run  = (dut_last_injection == now - 1) ? dut_injection_run + 1 : 1;
       dut_longest_run    = (dut_injection_run > dut_longest_run) ? dut_injection_run : dut_longest_run;
@@ -732,12 +772,12 @@ package vpe_ring_pkg;
           bench_log::fail({where, ", a tile in reset must set its bit"});
           return;
         end
-        dut_delivery(tag, 1'b0, word.data);
+        dut_delivery(now, tag, 1'b0, word.data);
         return;
       end
       if (mode_previous == TAP_EITHER) begin
         if (bit_set) begin
-          dut_delivery(tag, 1'b0, word.data);
+          dut_delivery(now, tag, 1'b0, word.data);
         end
         return;
       end
@@ -750,7 +790,11 @@ package vpe_ring_pkg;
           bench_log::fail({where, ", a disabled receiver must set its bit"});
           return;
         end
-        dut_delivery(tag, 1'b0, word.data);
+        if (dut_blocked[sender] && (slot == dut_blocked_slot[sender])) begin
+          dut_blocked[sender] = 1'b0;
+          dut_unblocked_disabled++;
+        end
+        dut_delivery(now, tag, 1'b0, word.data);
         return;
       end
       blocked_here = dut_blocked[sender] && (slot == dut_blocked_slot[sender]);
@@ -759,27 +803,28 @@ package vpe_ring_pkg;
           bench_log::fail($sformatf("%s, captured while blocked on tile %0d since slot %0d",
                                     where, sender, dut_blocked_slot[sender]));
           dut_blocked[sender] = 1'b0;
-          dut_delivery(tag, 1'b1, word.data);
+          dut_delivery(now, tag, 1'b1, word.data);
         end
         return;
       end
       if (bit_set) begin
-        if (dut_fifo.size() >= 4) begin
-          bench_log::fail({where, ", captured into a receive FIFO that holds 4 unclaimed words"});
+        if (dut_fifo.size() >= RECEIVE_ENTRIES) begin
+          bench_log::fail($sformatf("%s, captured into a receive FIFO that holds %0d unclaimed words",
+                                    where, RECEIVE_ENTRIES));
         end
         dut_blocked[sender] = 1'b0;
-        dut_delivery(tag, 1'b1, word.data);
+        dut_delivery(now, tag, 1'b1, word.data);
         return;
       end
       dut_refusals++;
-      if (fifo_exact_previous && (fifo_size_previous < 4)) begin
+      if (fifo_exact_previous && (fifo_size_previous < RECEIVE_ENTRIES)) begin
         bench_log::fail($sformatf("%s, refused with %0d words in the receive FIFO", where, fifo_size_previous));
       end
       dut_blocked[sender]      = 1'b1;
       dut_blocked_slot[sender] = slot;
     endfunction
 
-    function void dut_delivery(word_tag_t tag, bit capture, logic [127:0] data);
+    function void dut_delivery(int now, word_tag_t tag, bit capture, logic [127:0] data);
       int sender;
       sender = tag.sender;
       if (dut_seen[sender].exists(tag.serial)) begin
@@ -804,6 +849,7 @@ package vpe_ring_pkg;
       if (capture) begin
         dut_fifo.push_back(data);
         dut_captures++;
+        dut_capture_cycle.push_back(now);
       end
     endfunction
 

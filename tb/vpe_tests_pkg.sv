@@ -12,6 +12,7 @@ package vpe_tests_pkg;
   import vpe_bench_pkg::*;
 
   localparam int WINDOW = 2048;
+  localparam int STREAM = 256;
 
   class tests extends bench;
 
@@ -550,6 +551,12 @@ package vpe_tests_pkg;
       core.push(memory_only(M_SETA, 0, 1, 16 * 64));
       core.push(memory_only(M_SETA, 0, 2, 16 * 128));
       synchronize("all-gather start");
+
+      // Up to five tiles hold reservations at once here, and a freed reserved
+      // slot goes to the first holder that it passes, so the tile may wait
+      // behind four others whose reserved words it captures only slowly.
+      row.reservation_limit    = 8 * LAP;
+      column.reservation_limit = 8 * LAP;
       for (int j = 0; j < TILES; j++) begin
         if (j != row.dut) begin
           row.tiles[j].sink = 1'b0;
@@ -585,6 +592,8 @@ package vpe_tests_pkg;
       check_words(64, 28, "row all-gather words");
       check_words(128, 28, "column all-gather words");
       check_errors("all-gather error flags");
+      row.reservation_limit    = 4 * LAP;
+      column.reservation_limit = 4 * LAP;
       for (int j = 0; j < TILES; j++) begin
         if (j != row.dut) begin
           row.tiles[j].sink = 1'b1;
@@ -640,6 +649,8 @@ package vpe_tests_pkg;
       config_write(R_RING_ENABLE, 32'h3);
       network_drain("rings enabled");
       tick(CONFIG_WINDOW + 2);
+      disabled_while_blocked(row, 160);
+      disabled_while_blocked(column, 176);
       row.tiles[(row.dut + 4) % TILES].send(vector_value(0));
       column.tiles[(column.dut + 4) % TILES].send(vector_value(0));
       for (int i = 0; i < 8; i++) begin
@@ -655,6 +666,162 @@ package vpe_tests_pkg;
       rings_quiet("receive after enable");
       check_words(92, 9, "words after the receive enable");
       check_errors("ring error flags");
+    endtask
+
+    // The tile refuses a word for a full FIFO, and its receive is turned off
+    // before the word comes round again. The refused slot passes while the
+    // receive is off, which must end the block, so the next word of that
+    // sender is captured at once in a slot half a lap away.
+    task disabled_while_blocked(ring_model ring, int word);
+      logic [4:0]  receive_op;
+      logic [31:0] enable_off;
+      int          filler;
+      int          sender;
+      int          captures;
+      int          refusals;
+      int          unblocked;
+      int          refused_injection;
+      receive_op = (ring == row) ? M_RECVR : M_RECVC;
+      enable_off = (ring == row) ? 32'h2 : 32'h1;
+      filler     = (ring.dut + 3) % TILES;
+      sender     = (ring.dut + 6) % TILES;
+
+      // receive FIFO full, then one refused word
+      while (ring.dut_fifo.size() + ring.tiles[filler].action_send.size() < RECEIVE_ENTRIES) begin
+        ring.tiles[filler].send(vector_value(0));
+      end
+      wait_start = cycle;
+      while (!(ring.dut_fifo.size() >= RECEIVE_ENTRIES) && waiting(300, {ring.name, " receive FIFO full"})) begin
+        tick();
+      end
+      refusals = ring.dut_refusals;
+      ring.tiles[sender].send(vector_value(0));
+      wait_start = cycle;
+      while (!(ring.dut_refusals > refusals) && waiting(100, {ring.name, " refusal before the disable"})) begin
+        tick();
+      end
+      refused_injection = ring.tiles[sender].last_injection;
+
+      // The CONFIG goes out at once, so its window of uncertainty closes
+      // before the refused word is back at the tile.
+      unblocked = ring.dut_unblocked_disabled;
+      config_write(R_RING_ENABLE, enable_off);
+      wait_start = cycle;
+      while (!(ring.dut_unblocked_disabled > unblocked) && waiting(2 * LAP, {ring.name, " refused slot passes the disabled tile"})) begin
+        tick();
+      end
+      rings_quiet({ring.name, " refused word completed"});
+      config_write(R_RING_ENABLE, 32'h3);
+      network_drain({ring.name, " receive on again"});
+      tick(CONFIG_WINDOW + 2);
+
+      // drain the FIFO, then the next word of the sender in another slot
+      core.push(memory_only(M_SETA, 0, 3, 16 * word));
+      for (int i = 0; i < RECEIVE_ENTRIES; i++) begin
+        core.push(memory_only(receive_op, 8, 0, 0));
+        core.push(memory_only(M_STP, 8, 3, 1));
+      end
+      synchronize({ring.name, " FIFO drained after the disable"});
+      while ((cycle + 2 - refused_injection) % LAP != LAP / 2) begin
+        tick();
+      end
+      captures = ring.dut_captures;
+      ring.tiles[sender].send(vector_value(0));
+      wait_start = cycle;
+      while (!(ring.dut_captures > captures) && waiting(2 * LAP, {ring.name, " word after the block ended"})) begin
+        tick();
+      end
+      bench_log::check((ring.tiles[sender].last_injection - refused_injection) % LAP != 0,
+                       {ring.name, ": bench stimulus: the word after the block went into the refused slot"});
+      core.push(memory_only(receive_op, 8, 0, 0));
+      core.push(memory_only(M_STP, 8, 3, 1));
+      synchronize({ring.name, " word after the block"});
+      rings_quiet({ring.name, " disabled while blocked"});
+      check_words(word, RECEIVE_ENTRIES + 1, {ring.name, " words around the disable"});
+    endtask
+
+    // ========================================================================
+    // ring rate: back-to-back streams through the tap of the tile
+    // ========================================================================
+
+    task test_ring_rate();
+      real rates[4];
+      real lowest;
+      max_cycles = 6000;
+      configure(2'b11);
+      for (int w = 0; w < 8; w++) begin
+        store_write(w, vector_value(0));
+      end
+      network_drain("stream words");
+
+      send_stream(row, rates[0]);
+      receive_stream(row, 64, rates[1]);
+      send_stream(column, rates[2]);
+      receive_stream(column, 80, rates[3]);
+      lowest = rates[0];
+      for (int i = 1; i < 4; i++) begin
+        lowest = (rates[i] < lowest) ? rates[i] : lowest;
+      end
+      figure("ring_words_per_cycle", lowest);
+      check_errors("ring rate error flags");
+    endtask
+
+    function real stream_rate(int first, int last, int words);
+      return real'(words) / real'(last - first + 1);
+    endfunction
+
+    // STREAM sends back to back, timed by the injections at the outgoing port
+    task send_stream(ring_model ring, output real rate);
+      logic [4:0] send_op;
+      int         first;
+      send_op = (ring == row) ? M_SENDR : M_SENDC;
+      first   = ring.dut_injection_cycle.size();
+      load_vectors(0, 8, 0);
+      synchronize({ring.name, " send stream words"});
+      for (int i = 0; i < STREAM; i++) begin
+        core.push(memory_only(send_op, i % 8, 0, 0));
+      end
+      synchronize({ring.name, " send stream"});
+      rings_quiet({ring.name, " send stream"});
+      rate = stream_rate(ring.dut_injection_cycle[first], ring.dut_injection_cycle[first + STREAM - 1], STREAM);
+      bench_log::note($sformatf("%s send stream: %0d words from cycle %0d to %0d, %0.3f a cycle", ring.name,
+                                STREAM, ring.dut_injection_cycle[first], ring.dut_injection_cycle[first + STREAM - 1],
+                                rate));
+    endtask
+
+    // STREAM receives back to back from a neighbour sending at full rate,
+    // timed by the captures at the tap. Every word is added into one of two
+    // accumulators four bundles after its receive, and the sums and the
+    // last words are read back, so every word is compared.
+    task receive_stream(ring_model ring, int word, output real rate);
+      logic [4:0] receive_op;
+      int         sender;
+      int         first;
+      receive_op = (ring == row) ? M_RECVR : M_RECVC;
+      sender     = (ring.dut + 5) % TILES;
+      first      = ring.dut_capture_cycle.size();
+      core.push(arith_only(A_MUL, 0, 31, 31, 0));
+      core.push(arith_only(A_MUL, 1, 31, 31, 0));
+      synchronize({ring.name, " receive stream start"});
+
+      for (int i = 0; i < STREAM + 4; i++) begin
+        logic [31:0] arith_slot;
+        logic [31:0] mem_slot;
+        arith_slot = (i >= 4) ? arith(A_ADD, i % 2, 2 + (i - 4) % 5, 0, i % 2) : arith(A_NOP, 0, 0, 0, 0);
+        mem_slot   = (i < STREAM) ? mem(receive_op, 2 + i % 5, 0, 0) : mem(M_NOP, 0, 0, 0);
+        core.push(bundle(arith_slot, mem_slot));
+      end
+      for (int i = 0; i < STREAM; i++) begin
+        ring.tiles[sender].send(vector_value(0));
+      end
+      store_vectors(0, 7, word);
+      synchronize({ring.name, " receive stream"}, 3000);
+      rings_quiet({ring.name, " receive stream"});
+      check_words(word, 7, {ring.name, " stream sums and last words"});
+      rate = stream_rate(ring.dut_capture_cycle[first], ring.dut_capture_cycle[first + STREAM - 1], STREAM);
+      bench_log::note($sformatf("%s receive stream: %0d words from cycle %0d to %0d, %0.3f a cycle", ring.name,
+                                STREAM, ring.dut_capture_cycle[first], ring.dut_capture_cycle[first + STREAM - 1],
+                                rate));
     endtask
 
     // ========================================================================
@@ -674,11 +841,11 @@ package vpe_tests_pkg;
       // a full receive FIFO refuses the first of three words from one sender
       filler = (row.dut + 2) % TILES;
       sender = (row.dut + 5) % TILES;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < RECEIVE_ENTRIES; i++) begin
         row.tiles[filler].send(vector_value(0));
       end
       wait_start = cycle;
-      while (!(row.dut_captures >= 4) && waiting(300, "receive FIFO full")) begin
+      while (!(row.dut_captures >= RECEIVE_ENTRIES) && waiting(300, "receive FIFO full")) begin
         tick();
       end
       tick(4);
@@ -712,7 +879,7 @@ package vpe_tests_pkg;
       bench_log::check(row.dut_refusals >= refusals + 2,
         $sformatf("a blocked receiver refuses the later words of the sender (%0d refusals)",
                   row.dut_refusals - refusals));
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < RECEIVE_ENTRIES + 1; i++) begin
         core.push(memory_only(M_RECVR, 10, 0, 0));
         core.push(memory_only(M_STP, 10, 1, 1));
       end
@@ -720,7 +887,7 @@ package vpe_tests_pkg;
       core.push(memory_only(M_STP, 9, 1, 1));
       synchronize("refused words received");
       rings_quiet("refusal");
-      check_words(64, 7, "refused words in order");
+      check_words(64, RECEIVE_ENTRIES + 3, "refused words in order");
 
       // The tile's row receive is off while it streams against a busy
       // neighbour. A tile that refuses the word it has reserved, because its
@@ -773,7 +940,7 @@ package vpe_tests_pkg;
       end
       synchronize("column streams", 6000);
       rings_quiet("column streams");
-      check_words(71, 48, "column stream words");
+      check_words(64 + RECEIVE_ENTRIES + 3, 48, "column stream words");
 
       // The tile sends on the column behind a streaming neighbour, first
       // alone and then with a waiting sender behind it, whose reserved slots
@@ -804,7 +971,71 @@ package vpe_tests_pkg;
       tick(CONFIG_WINDOW + 2);
       reservation_expiry(row, 160);
       reservation_expiry(column, 176);
+
+      // protocol model counterexample R2 at the ports
+      case_r2_give_up(row);
+      case_r2_give_up(column);
       check_errors("ring flow error flags");
+    endtask
+
+    // R2: the tile holds a reservation while two of its words are on a second
+    // lap, refused by a receiver blocked on it, when the empty reserved slot
+    // comes by. It must let the slot pass and give up the reservation, then
+    // reserve again once its words are complete, and send everything.
+    task case_r2_give_up(ring_model ring);
+      logic [4:0] send_op;
+      logic [1:0] enable_other;
+      int         slow;
+      int         filler;
+      int         neighbour;
+      int         refusals;
+      int         given_up;
+      bench_log::note({"case R2, reservation given up for a second lap, ", ring.name});
+      send_op      = (ring == row) ? M_SENDR : M_SENDC;
+      enable_other = (ring == row) ? 2'b10 : 2'b01;
+      slow         = (ring.dut + 1) % TILES;
+      filler       = (ring.dut + 4) % TILES;
+      neighbour    = (ring.dut + 7) % TILES;
+      config_write(R_RING_ENABLE, {30'd0, enable_other});
+      network_drain({ring.name, " R2 receive off"});
+      tick(CONFIG_WINDOW + 2);
+      load_vectors(0, 8, 64);
+      synchronize({ring.name, " R2 words"});
+
+      // the receiver after the tile is full and refuses its first word
+      ring.tiles[slow].sink = 1'b0;
+      while (ring.tiles[slow].fifo.size() + ring.tiles[filler].action_send.size() < RECEIVE_ENTRIES) begin
+        ring.tiles[filler].send(vector_value(0));
+      end
+      wait_start = cycle;
+      while (!(ring.tiles[slow].fifo.size() >= RECEIVE_ENTRIES) && waiting(200, {ring.name, " R2 receiver full"})) begin
+        tick();
+      end
+      rings_quiet({ring.name, " R2 receiver full"});
+      refusals = ring.tiles[slow].refusals;
+      given_up = ring.dut_given_up;
+      core.push(memory_only(send_op, 0, 0, 0));
+      core.push(memory_only(send_op, 1, 0, 0));
+      wait_start = cycle;
+      while (!(ring.tiles[slow].refusals > refusals) && waiting(100, {ring.name, " R2 first word refused"})) begin
+        tick();
+      end
+
+      // The receiver drains but stays blocked on the tile for a lap, while
+      // the neighbour before the tile fills every other slot.
+      ring.tiles[slow].sink = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        ring.tiles[neighbour].send(vector_value(0));
+      end
+      core.push(memory_only(send_op, 2, 0, 0));
+      core.push(memory_only(send_op, 3, 0, 0));
+      synchronize({ring.name, " R2 sends"}, 600);
+      rings_quiet({ring.name, " R2"}, 600);
+      bench_log::check(ring.dut_given_up > given_up,
+        $sformatf("%s: R2 no reserved slot passed the tile during a second lap", ring.name));
+      config_write(R_RING_ENABLE, 32'h3);
+      network_drain({ring.name, " R2 receive on"});
+      tick(CONFIG_WINDOW + 2);
     endtask
 
     // The tile refuses the first word of the neighbour behind it, so that word
@@ -829,11 +1060,11 @@ package vpe_tests_pkg;
 
       // receive FIFO of the tile full
       captures = ring.dut_captures;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < RECEIVE_ENTRIES; i++) begin
         ring.tiles[filler].send(vector_value(0));
       end
       wait_start = cycle;
-      while (!(ring.dut_captures >= captures + 4) && waiting(300, {ring.name, " receive FIFO full"})) begin
+      while (!(ring.dut_captures >= captures + RECEIVE_ENTRIES) && waiting(300, {ring.name, " receive FIFO full"})) begin
         tick();
       end
 
@@ -862,15 +1093,15 @@ package vpe_tests_pkg;
         tick();
       end
 
-      // drain: four filler words, then both words of the neighbour
+      // drain: the filler words, then both words of the neighbour
       core.push(memory_only(M_SETA, 0, 3, 16 * word));
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < RECEIVE_ENTRIES + 2; i++) begin
         core.push(memory_only(receive_op, 8, 0, 0));
         core.push(memory_only(M_STP, 8, 3, 1));
       end
       synchronize({ring.name, " expiry receives"});
       rings_quiet({ring.name, " expiry"});
-      check_words(word, 6, {ring.name, " words after the expiry"});
+      check_words(word, RECEIVE_ENTRIES + 2, {ring.name, " words after the expiry"});
     endtask
 
     // send stream kept fed
@@ -903,7 +1134,7 @@ package vpe_tests_pkg;
       slow_column = (column.dut + 4) % TILES;
       row.tiles[slow_row].sink       = 1'b0;
       column.tiles[slow_column].sink = 1'b0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < RECEIVE_ENTRIES; i++) begin
         row.tiles[(row.dut + 6) % TILES].send(vector_value(0));
         column.tiles[(column.dut + 6) % TILES].send(vector_value(0));
       end
@@ -964,7 +1195,144 @@ package vpe_tests_pkg;
       synchronize("after the ring resets");
       rings_quiet("after the ring resets");
       check_words(64, 7, "words received after the resets");
+
+      // protocol model counterexamples R1 and R3 at the ports
+      case_r1_reset_reservation(row);
+      case_r1_reset_reservation(column);
+      case_r3_blocked_reset(row, 96);
+      case_r3_blocked_reset(column, 104);
       check_errors("ring reset error flags");
+    endtask
+
+    // R1: a reservation ends in a reset before its slot is freed, first the
+    // tile's own and then a neighbour's on a word of the tile. The freed slot
+    // must come back untaken to the tile that freed it and be free there, so
+    // the tile again sends one word a cycle on all 16 slots.
+    task case_r1_reset_reservation(ring_model ring);
+      logic [4:0] send_op;
+      logic [1:0] enable_other;
+      int         neighbour;
+      int         holder;
+      int         reserved;
+      int         expired;
+      int         injections;
+      bench_log::note({"case R1, reset during a reservation, ", ring.name});
+      send_op      = (ring == row) ? M_SENDR : M_SENDC;
+      enable_other = (ring == row) ? 2'b10 : 2'b01;
+      neighbour    = (ring.dut + 7) % TILES;
+      holder       = (ring.dut + 1) % TILES;
+
+      // the tile marks a word of the streaming neighbour and is reset
+      configure(enable_other);
+      load_vectors(0, 8, 0);
+      synchronize({ring.name, " R1 words"});
+      reserved = ring.dut_reserved;
+      expired  = ring.expired_empty;
+      for (int i = 0; i < 48; i++) begin
+        ring.tiles[neighbour].send(vector_value(0));
+      end
+      tick(LAP);
+      for (int i = 0; i < 4; i++) begin
+        core.push(memory_only(send_op, i, 0, 0));
+      end
+      wait_start = cycle;
+      while (!(ring.dut_reserved > reserved) && waiting(100, {ring.name, " R1 reservation of the tile"})) begin
+        tick();
+      end
+      reset_tile(2);
+      wait_start = cycle;
+      while (!(ring.expired_empty > expired) && waiting(3 * LAP, {ring.name, " R1 slot free again at its owner"})) begin
+        tick();
+      end
+      rings_quiet({ring.name, " R1 tile reset"});
+
+      // a neighbour marks a word of the streaming tile and is reset
+      tick(LAP);
+      configure(enable_other);
+      load_vectors(0, 8, 0);
+      synchronize({ring.name, " R1 words again"});
+      expired = ring.dut_expired_empty;
+      injections = ring.dut_injections;
+      wait_start = cycle;
+      while (!(ring.dut_injections > injections) && waiting(100, {ring.name, " R1 stream start"})) begin
+        stream_step(send_op);
+      end
+      ring.tiles[holder].send(vector_value(0));
+      wait_start = cycle;
+      while (!ring.tiles[holder].holds_reservation && waiting(100, {ring.name, " R1 reservation of the neighbour"})) begin
+        stream_step(send_op);
+      end
+      ring.tiles[holder].reset();
+      wait_start = cycle;
+      while (!(ring.dut_expired_empty > expired) && waiting(3 * LAP, {ring.name, " R1 slot free again at the tile"})) begin
+        tick();
+      end
+      rings_quiet({ring.name, " R1 neighbour reset"});
+
+      // every slot free: 16 sends leave one a cycle
+      ring.dut_longest_run = 0;
+      for (int i = 0; i < 16; i++) begin
+        core.push(memory_only(send_op, i % 8, 0, 0));
+      end
+      synchronize({ring.name, " R1 sends after the resets"});
+      rings_quiet({ring.name, " R1 sends after the resets"});
+      bench_log::check(ring.dut_longest_run >= 16,
+        $sformatf("%s: after R1 the tile sends in runs of at most %0d cycles", ring.name, ring.dut_longest_run));
+      configure(2'b11);
+    endtask
+
+    // R3: the tile is blocked on the neighbour upstream when a one-cycle reset
+    // clears the block. The receive enable stays clear for a lap after the
+    // reset, so both words of that neighbour pass uncaptured and the next
+    // one is the first the tile takes.
+    task case_r3_blocked_reset(ring_model ring, int word);
+      logic [4:0] receive_op;
+      int         filler;
+      int         upstream;
+      int         refusals;
+      int         captures;
+      bench_log::note({"case R3, receiver reset while blocked, ", ring.name});
+      receive_op = (ring == row) ? M_RECVR : M_RECVC;
+      filler     = (ring.dut + 4) % TILES;
+      upstream   = (ring.dut + 7) % TILES;
+
+      // word 0 refused, word 1 six cycles behind it, a one-cycle reset between
+      while (ring.dut_fifo.size() + ring.tiles[filler].action_send.size() < RECEIVE_ENTRIES) begin
+        ring.tiles[filler].send(vector_value(0));
+      end
+      wait_start = cycle;
+      while (!(ring.dut_fifo.size() >= RECEIVE_ENTRIES) && waiting(300, {ring.name, " R3 receive FIFO full"})) begin
+        tick();
+      end
+      refusals = ring.dut_refusals;
+      ring.tiles[upstream].send(vector_value(0));
+      ring.tiles[upstream].send(vector_value(0), 6);
+      wait_start = cycle;
+      while (!(ring.dut_refusals > refusals) && waiting(100, {ring.name, " R3 refusal of word 0"})) begin
+        tick();
+      end
+      reset_tile(1);
+
+      // enable no earlier than a lap after the reset
+      register_read(R_RING_ENABLE);
+      network_drain({ring.name, " R3 enable cleared by the reset"});
+      wait_start = cycle;
+      while (!ring.tiles[upstream].idle() && waiting(4 * LAP, {ring.name, " R3 words of the neighbour done"})) begin
+        tick();
+      end
+      tick(LAP);
+      configure(2'b11);
+      captures = ring.dut_captures;
+      ring.tiles[upstream].send(vector_value(0));
+      core.push(memory_only(M_SETA, 0, 3, 16 * word));
+      core.push(memory_only(receive_op, 8, 0, 0));
+      core.push(memory_only(M_STP, 8, 3, 1));
+      synchronize({ring.name, " R3 next word"});
+      rings_quiet({ring.name, " R3"});
+      bench_log::check(ring.dut_captures == captures + 1,
+        $sformatf("%s: R3 the tile captured %0d words after the reset, expected 1", ring.name,
+                  ring.dut_captures - captures));
+      check_words(word, 1, {ring.name, " R3 word after the reset"});
     endtask
 
     // ========================================================================
@@ -1186,7 +1554,110 @@ package vpe_tests_pkg;
       network_drain("wrong tags flagged");
       bench_log::check(model.replies_unmatched >= 5, "wrong tags were matched");
       clear_errors();
+
+      // protocol model counterexamples D1 and D2 at the ports
+      case_d1_one_class();
+      case_d2_generation_after_reset();
       check_errors("DMA error flags");
+    endtask
+
+    // D1: the far node fences its WRITE to the tile and reads from it while
+    // the tile's own put waits on a blocked request output and its get waits
+    // for replies. The FENCE_ACK and the REPLY must leave on the response
+    // class, and the replies of the get must be taken, with the request
+    // output still blocked.
+    task case_d1_one_class();
+      int reads;
+      int replies;
+      bench_log::note("case D1, one network class");
+      network.latency[FAR_NODE] = 12;
+      store_write(2030, descriptor({FAR_NODE, 20'hD0000}, 16'h7000, 8, 1, 0, 0, 1'b0));
+      store_write(2031, descriptor({FAR_NODE, 20'hD8000}, 16'h0000, 4, 1, 0, 0, 1'b1));
+      network_drain("D1 descriptors");
+      reads   = network.reads_received;
+      replies = model.replies_accepted;
+      network.hold_replies = 1'b1;
+      core.push(memory_only(M_SETA, 0, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 2030));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      core.push(memory_only(M_LD, 11, 0, 2031));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(network.reads_received >= reads + 8) && waiting(200, "D1 reads of the get")) begin
+        tick();
+      end
+
+      // the request output blocks before the put's first WRITE
+      network.request_stuck = 1'b1;
+      tick(8);
+      bench_log::check(model.requests.size() != 0, "bench: D1 the put left before the request output blocked");
+      store_write(2032, {4{32'hD1D1_0001}});
+      reply_tag++;
+      network.request(K_FENCE, {SELF, 20'd0}, {96'd0, 32'hFE00_0000 | 32'(reply_tag)});
+      store_read(2032);
+      network.hold_replies = 1'b0;
+      wait_start = cycle;
+      while (!((model.responses.size() == 0) && (network.requests.size() == 0)
+               && (model.replies_accepted >= replies + 8)) && waiting(80, "D1 responses past the blocked requests")) begin
+        tick();
+      end
+      bench_log::check(model.requests.size() != 0, "bench: D1 the put left while the request output was blocked");
+      network.request_stuck = 1'b0;
+      dma_drain("D1 transfers");
+      check_words(16'h7000 / 16, 8, "D1 get buffer");
+      network.latency.delete(FAR_NODE);
+    endtask
+
+    // D2: a get's REPLY is held in the network across a reset, and the get
+    // after the reset uses the same slot and epoch. Software writes a new
+    // GENERATION, so the old REPLY is dropped and flagged and the new one
+    // lands.
+    task case_d2_generation_after_reset();
+      int reads;
+      int unmatched;
+      bench_log::note("case D2, generation after a reset");
+      store_write(2033, descriptor({FAR_NODE, 20'hE0000}, 16'h7400, 4, 1, 0, 0, 1'b0));
+      store_write(2034, descriptor({FAR_NODE, 20'hE8000}, 16'h7400, 4, 1, 0, 0, 1'b0));
+      network_drain("D2 descriptors");
+      tick(RESET_WINDOW + 2);
+
+      // a reset first, so the get takes slot 0 with epoch 0
+      reset_tile(2);
+      tick(LAP);
+      configure(2'b11);
+      network.hold_replies = 1'b1;
+      reads = network.reads_received;
+      core.push(memory_only(M_LD, 11, 0, 2033));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(network.reads_received >= reads + 4) && waiting(200, "D2 reads before the reset")) begin
+        tick();
+      end
+      reset_tile(2);
+      tick(LAP);
+      config_write(R_NODE, {20'd0, SELF});
+      config_write(R_RING_ENABLE, 32'h3);
+      config_write(R_GENERATION, {28'd0, GENERATION + 4'd1});
+      network_drain("D2 new generation");
+      reads = network.reads_received;
+      core.push(memory_only(M_LD, 11, 0, 2034));
+      core.push(memory_only(M_DMAQ, 11, 0, 0));
+      wait_start = cycle;
+      while (!(network.reads_received >= reads + 4) && waiting(200, "D2 reads after the reset")) begin
+        tick();
+      end
+      unmatched = model.replies_unmatched;
+      network.hold_replies = 1'b0;
+      dma_drain("D2 get after the reset");
+      bench_log::check(model.replies_unmatched == unmatched + 4,
+        $sformatf("D2 %0d replies dropped, expected the 4 from before the reset", model.replies_unmatched - unmatched));
+      check_words(16'h7400 / 16, 4, "D2 buffer holds the new get");
+      tick(ERROR_WINDOW + 2);
+      register_read(R_ERROR);
+      network_drain("D2 stale replies flagged");
+      bench_log::check(model.error_flag[E_REPLY_UNMATCHED], "D2 the replies from before the reset were not flagged");
+      clear_errors();
+      configure(2'b11);
     endtask
 
     // ========================================================================
@@ -1714,6 +2185,120 @@ package vpe_tests_pkg;
     endtask
 
     // ========================================================================
+    // strides: load/store unit and DMA port on strided words together
+    // ========================================================================
+
+    localparam int STRIDE_PAIRS = 100;
+    localparam int STRIDE_GETS  = 8;
+    localparam int STRIDE_ROWS  = 48;
+    localparam int STRIDE_CLASS = 3;
+
+    task test_stride();
+      real memory_rate[2];
+      real beat_rate[2];
+      max_cycles = 8000;
+      configure(2'b11);
+      for (int w = 0; w < 8; w++) begin
+        store_write(2040 + w, vector_value(0));
+      end
+      network_drain("stride operands");
+
+      stride_window(8, 0, memory_rate[0], beat_rate[0]);
+      stride_window(64, STRIDE_GETS, memory_rate[1], beat_rate[1]);
+      figure("stride_mem_per_cycle", (memory_rate[0] < memory_rate[1]) ? memory_rate[0] : memory_rate[1]);
+      figure("stride_dma_beats_per_cycle", (beat_rate[0] < beat_rate[1]) ? beat_rate[0] : beat_rate[1]);
+      check_errors("stride error flags");
+    endtask
+
+    // Both ports sweep words of one bank class (byte address bits 6:4 equal)
+    // at the given stride in words. The DMA port writes the replies of one-
+    // beat rows, and the load/store unit alternates LDP and STP, each moving
+    // two strides, over other words of the class. Nothing here expects a
+    // rate, because the bank of a word depends on the bank mapping.
+    task stride_window(int stride, int remote_first, output real memory_rate, output real beat_rate);
+      int dma_word;
+      int lsu_word;
+      int dma_words;
+      int lsu_words;
+      int arrivals;
+      int replies;
+      int start_release;
+      int end_issue;
+      int cycles;
+      int beats;
+      dma_word  = STRIDE_CLASS;
+      lsu_word  = (stride == 8) ? STRIDE_CLASS + 8 * STRIDE_ROWS : STRIDE_CLASS + 32;
+      dma_words = (stride == 8) ? STRIDE_ROWS : WORDS / stride;
+      lsu_words = (stride == 8) ? 2 * STRIDE_PAIRS : WORDS / stride;
+
+      // load/store words and descriptors
+      for (int k = 0; k < lsu_words; k++) begin
+        store_write((lsu_word + stride * k) % WORDS, vector_value(0));
+      end
+      for (int g = 0; g < STRIDE_GETS; g++) begin
+        store_write(2000 + g, descriptor({FAR_NODE, 20'h40000 + 20'(remote_first + g) * 20'h400},
+                                         dma_word * 16, 1, STRIDE_ROWS, stride * 16, 16, 1'b0));
+      end
+      network_drain("stride words");
+      load_vectors(2, 6, 2040);
+      core.push(memory_only(M_SETA, 0, 1, 16 * lsu_word));
+      core.push(memory_only(M_SETA, 0, 2, 16 * (lsu_word + stride)));
+      for (int g = 0; g < STRIDE_GETS; g++) begin
+        core.push(memory_only(M_LD, 11, 0, 2000 + g));
+        core.push(memory_only(M_DMAQ, 11, 0, 0));
+      end
+
+      // window: the DMA port is busy before the start barrier is released
+      barrier.automatic_release = 1'b0;
+      arrivals = barrier.arrivals;
+      replies  = model.replies_accepted;
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      for (int j = 0; j < STRIDE_PAIRS; j++) begin
+        core.push(memory_only(M_LDP, 2 + j % 6, 1, 2 * stride));
+        core.push(memory_only(M_STP, 2 + (j + 4) % 6, 2, 2 * stride));
+      end
+      core.push(memory_only(M_BARRIER, 0, 0, 0));
+      wait_start = cycle;
+      while (!((barrier.arrivals > arrivals) && (model.replies_accepted >= replies + 8))
+             && waiting(600, "stride start barrier")) begin
+        tick();
+      end
+      start_release = cycle + 1;
+      barrier.manual.push_back(start_release);
+      wait_start = cycle;
+      while (!(barrier.arrivals > arrivals + 1) && waiting(2000, "stride end barrier")) begin
+        tick();
+      end
+      end_issue = last_rise - 1;
+      barrier.automatic_release = 1'b1;
+      barrier.manual.push_back(cycle + 1);
+      tick(2);
+
+      cycles = end_issue - start_release;
+      beats  = 0;
+      foreach (model.reply_cycle[i]) begin
+        if ((model.reply_cycle[i] >= start_release) && (model.reply_cycle[i] < end_issue)) begin
+          beats++;
+        end
+      end
+      bench_log::check(model.incomplete > 0, "bench stimulus: the gets finished inside the stride window");
+      memory_rate = real'(2 * STRIDE_PAIRS) / real'(cycles);
+      beat_rate   = real'(beats) / real'(cycles);
+      bench_log::note($sformatf("stride %0d B: %0d memory operations and %0d DMA beats in %0d cycles",
+                                16 * stride, 2 * STRIDE_PAIRS, beats, cycles));
+
+      // every word that either port wrote
+      dma_drain("stride transfers");
+      for (int k = 0; k < dma_words; k++) begin
+        store_read((dma_word + stride * k) % WORDS);
+      end
+      for (int k = 0; k < lsu_words; k++) begin
+        store_read((lsu_word + stride * k) % WORDS);
+      end
+      network_drain("stride words read back");
+    endtask
+
+    // ========================================================================
     // run the selected test
     // ========================================================================
 
@@ -1728,6 +2313,7 @@ package vpe_tests_pkg;
             "gather": test_ring();
             "flow":   test_ring_flow();
             "reset":  test_ring_reset();
+            "rate":   test_ring_rate();
             default:  bench_log::fail({"unknown ring phase ", phase});
           endcase
         end
@@ -1736,6 +2322,7 @@ package vpe_tests_pkg;
         "barrier":    test_barrier();
         "reset":      test_reset();
         "conflict":   test_conflict();
+        "stride":     test_stride();
         default:      bench_log::fail({"unknown test ", test});
       endcase
       finish_run();
