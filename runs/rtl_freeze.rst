@@ -33,3 +33,31 @@ The die and core follow from 48% starting utilization over the synthesized
 cell area and the 16 macros, rounded to whole rows (``doc/spec.rst`` section
 7.3). Coverage of lines and branches has run in CI since the first landing
 of the bench, and stays there.
+
+1 Change after the freeze: ring receive FIFO
+============================================
+
+One RTL change followed the freeze, at commit 077d48d. A ring receive FIFO
+entry is taken when the tap captures a word in cycle c and freed when the
+RECV that reads it pops in X. The issue stage counts FIFO words in a
+register, so the RECV issues in c + 2 and pops in c + 6, and four entries
+carried at most two thirds of a word a cycle. The bench's rate run
+(``+test=ring +phase=rate``) measured 0.204 on the frozen RTL: the tile
+captured four words, refused the fifth and stayed blocked on that sender
+for a lap of 16 slots, while the sender, with a word on its second lap,
+injected nothing. Each receive FIFO now holds six entries, as many as the
+loop has cycles, and the same run gives 1.000 on all four streams (row and
+column, sending and receiving, 256 words each). The send buffers keep four
+entries. Interface sections 6.3 and 6.5 give the new rule.
+
+The change adds 512 flip-flops. The figures of the design after it are
+below; the die is unchanged, because the row count now rounds to the
+nearest 8m + 4 rows (48.4% starting utilization).
+
+================================ ==================== =====================================
+quantity                         value                source
+================================ ==================== =====================================
+synthesized cells                71,145               ORFS ``synth_stat.txt``, run 9
+starting utilization             48.4% (target 48%)   floorplan, run 9
+die                              208.44 x 208.44 um   floorplan, run 9
+================================ ==================== =====================================

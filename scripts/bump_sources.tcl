@@ -139,9 +139,12 @@ if {$written_offset ne $offset} {
 }
 set misses 0
 foreach net {VDD VSS} {
-  if {![regexp "sources.$net = \\\[(\[^\\\]\]*)\\\]" $text -> body]} {
+  set start [string first "sources.$net = \[" $text]
+  if {$start < 0} {
     error "bump_sources: $output has no sources for $net"
   }
+  set end [string first "\n\]" $text $start]
+  set body [string range $text $start $end]
   set written [lsort -unique [regexp -all -inline {\["M9", [-0-9.]+, [-0-9.]+\]} $body]]
   foreach point $written {
     if {$point ni [dict get $expected $net]} {
