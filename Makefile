@@ -8,7 +8,7 @@ SIGNOFF_J  ?= 8
 
 .PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
         scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-        check-final check-final-selftest bumps check-bumps check-bumps-selftest own-checks signoff clean
+        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check own-checks signoff clean
 
 all: build/pnr/6_final.gds
 
@@ -87,6 +87,14 @@ check-bumps-selftest: build/pnr/2_pdn.odb
 
 own-checks: check-final check-final-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
             scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps check-bumps-selftest
+
+# The views read back as a higher level reads them: the tile's timing model
+# with registers at its ports against flat timing of the same paths, one
+# corner a session.
+view-check: build/views/vpe_tile_ss.lib build/views/vpe_tile_tt.lib build/views/vpe_tile_ff.lib scripts/view_check.tcl tests/cases/view_wrapper.v
+	@mkdir -p build/view_check; status=0; for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl > build/view_check/view_check_$$corner.log 2>&1 || status=1; \
+	  sed -n '/slack in ps/,$$p' build/view_check/view_check_$$corner.log; done; exit $$status
 
 # =============================================================================
 # Sign-off

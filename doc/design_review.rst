@@ -79,3 +79,50 @@ S5   replies from before a reset accepted by a high     GENERATION written after
 S6   back-to-back barriers give no visible     medium   BARRIER issues only with ``barrier_arrive``  +test=barrier (back-to-back barriers)
      second arrival                                     low, so it is low for at least one cycle
 ==== ========================================= ======== ============================================ ==========================================
+
+4 Review of the closure and the late change
+===========================================
+
+A third review read the requirements, the plan for closure and the late
+change, and the design as built after the first complete sign-off run
+(run 8). Its findings are listed below.
+
+==== ========================================= ======== ============================================ ==========================================
+id   failing case                              severity fix                                          covered by
+==== ========================================= ======== ============================================ ==========================================
+R1   a RECV stream takes two thirds of a word  high     six-entry receive FIFOs, as many entries as  +test=ring +phase=rate (FIGURE
+     a cycle: the receive loop is six cycles            the loop has cycles                          ring_words_per_cycle, goal at least 1.0)
+R2   the late change's configuration cannot    high     shared entries in                            ``signoff/vpe_tile_eco.toml`` run with
+     include the tile's, and would lose                 ``signoff/vpe_tile.common.toml``, a design   equiv, rtl and bench on the patched tree
+     modes, scan ports and allowances                   file of its own for the patched tree
+R3   the bank-select XOR costs more than the   high     flow-mode max delay 80 ps under the period   bank-select slack in the final report of
+     62.5 ps left on the DMA bank decode                on the bank-select paths of both ports       the run of record, trial patch timing
+R4   the tile side is not a whole number of    high     M9 straps of each net every 10.8 um, no      ``signoff run --only ir`` at offsets none,
+     bump pitches, so some tiles see bumps              bump moved, worst offset in the sign-off     quarter, half and three quarters
+     over the other rail's straps                       bump file                                    (``runs/grid_offsets.rst``)
+R5   the drop counted each macro at 4.3 mW     high     no macro power added to the Liberty's        sign-off power and ir of the run of record
+     (Liberty 2.3 mW plus 2.0 mW added)                 1.345 pJ a clock edge
+==== ========================================= ======== ============================================ ==========================================
+
+The plan for closure named six classes of miss in run 8, each fixed at its
+cause in run 9. They are listed below with the run that covers them.
+
+==== ========================================= ============================================ ==========================================
+id   miss in run 8                             fix                                          covered by
+==== ========================================= ============================================ ==========================================
+C1   ring receive rate two thirds of a word    six-entry receive FIFOs                      +test=ring +phase=rate
+     a cycle (bench 0.204)
+C2   IR drop 2.41% on VSS, bumps moved onto    M8 and M9 straps on a 10.8 um pitch for      sign-off ir of run 9, grid runs at four
+     straps                                    each net, M8 doubled over the macro rows     offsets
+C3   3,634 hold buffers on scan paths          chains stitched again after the tree in      hold-buffer count of run 9,
+                                               clock-leaf order                             ``make scan-shift``
+C4   register skew 90 ps at SS, SRAM leads of  delay buffers ahead of the register file's   ``make clock-report`` at SS, TT and FF on
+     banks 0 and 4 at 124 and 122 ps at SS     clock gates, SRAM lead window of 35 to 50    run 9
+                                               ps at FF in the tree stage, SS lead bound
+                                               in the ECO stage
+C5   bank-select margin 62.5 ps at SS          flow-mode max delay on the bank-select       bank-select slack in run 9's final report,
+                                               paths                                        trial of ``make eco``
+C6   bench neighbours reserved during a        neighbour model follows interface 6.4,       +test=ring (gather, flow and reset phases),
+     second lap, tap lines 147-148 never       directed disabled-receiver case, named       +test=dma, coverage of
+     reached, counterexamples without cases    cases D1, D2 and R1 to R3                    ``rtl/vpe_ring_tap.sv``
+==== ========================================= ============================================ ==========================================

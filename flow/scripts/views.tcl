@@ -24,10 +24,19 @@ read_db $pnr_dir/6_final.odb
 # =============================================================================
 
 # The functional mode with the built tree. The top gives the real drivers,
-# so the inputs are taken as ideal here; a driving cell would be counted into
-# every input arc of the model.
+# and a driving cell would be counted into every arc of the model, the
+# clock's included, so the views read the mode's constraints without one.
+set channel [open $project_dir/flow/sdc/vpe_tile.sdc]
+set constraints [read $channel]
+close $channel
+regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+set view_sdc $view_dir/vpe_tile_constraints_$suffix.sdc
+set channel [open $view_sdc w]
+puts $channel $constraints
+close $channel
+
 set ::env(SIGNOFF_MODE) func
-read_routed_timing $view_dir/vpe_tile.spef $project_dir/flow/sdc/vpe_tile.sdc
+read_routed_timing $view_dir/vpe_tile.spef $view_sdc
 set_drive 0 [all_inputs]
 
 # =============================================================================
