@@ -8,7 +8,7 @@ SIGNOFF_J  ?= 8
 
 .PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
         scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check own-checks signoff clean
+        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check ir-standin own-checks signoff clean
 
 all: build/pnr/6_final.gds
 
@@ -86,7 +86,8 @@ check-bumps-selftest: build/pnr/2_pdn.odb
 	  $(OPENROAD) scripts/bump_sources.tcl
 
 own-checks: check-final check-final-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps check-bumps-selftest
+            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps check-bumps-selftest ir-standin \
+            view-check
 
 # The views read back as a higher level reads them: the tile's timing model
 # with registers at its ports against flat timing of the same paths, one
@@ -95,6 +96,16 @@ view-check: build/views/vpe_tile_ss.lib build/views/vpe_tile_tt.lib build/views/
 	@mkdir -p build/view_check; status=0; for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl > build/view_check/view_check_$$corner.log 2>&1 || status=1; \
 	  sed -n '/slack in ps/,$$p' build/view_check/view_check_$$corner.log; done; exit $$status
+
+# signoff 1.6d stops the power and ir checks on the specification's macro
+# figure of 0 mW. This stand-in runs the same two checks on the same files
+# with 0.001 mW a macro, which adds 16 uW to about 70 mW.
+ir-standin: build/pnr/6_final.gds
+	@mkdir -p build/checks
+	sed 's/^macro_mw.fakeram_256x64 = 0.0$$/macro_mw.fakeram_256x64 = 0.001/' signoff/vpe_tile.limits.toml > build/checks/limits_standin.toml
+	grep -q '^macro_mw.fakeram_256x64 = 0.001$$' build/checks/limits_standin.toml
+	sed 's#"signoff/vpe_tile.limits.toml"#"build/checks/limits_standin.toml"#' $(CONFIG) > build/checks/standin.toml
+	signoff run build/checks/standin.toml --only power,ir -j 4 --out build/signoff/standin
 
 # =============================================================================
 # Sign-off
