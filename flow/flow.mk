@@ -125,7 +125,7 @@ eco:          $(PNR_DIR)/5_eco.odb
 final:        $(PNR_DIR)/6_final.odb
 gds:          $(PNR_DIR)/6_final.gds
 
-$(eval $(call stamp,cts,flow/scripts/cts.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 	$(call run_stage,flow/scripts/cts.tcl,$@)
 
