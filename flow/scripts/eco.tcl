@@ -88,8 +88,10 @@ for {set bank 0} {$bank < 8} {incr bank} {
   for {set index 0} {$index < $count} {incr index} {
     set input [$buffer findITerm A]
     set feed [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master ${prefix}_sram_clock_eco_delay$index]
-    set delayed [odb::dbNet_create $block ${prefix}_sram_clock_eco_delay${index}_clk]
+    set name ${prefix}_sram_clock_eco_delay$index
+    while {[$block findInst $name] ne "NULL"} { append name _a }
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set delayed [odb::dbNet_create $block ${name}_clk]
     $delayed setSigType CLOCK
     $input disconnect
     $input connect $delayed
@@ -99,6 +101,61 @@ for {set bank 0} {$bank < 8} {incr bank} {
     $delay setPlacementStatus PLACED
   }
   utl::report [format "eco: bank %d SRAM clock %.1f ps ahead at SS, %d delay buffers added" $bank $lead $count]
+}
+
+# =============================================================================
+# Gated branches
+# =============================================================================
+
+# On placement estimates the tree stage set the register file's gated
+# branches level with the free registers, but on routed wires they still
+# arrive about 45 ps ahead at SS. Each clock gate takes further delay
+# buffers of about 22 ps ahead of its clock pin, as many as the gap holds.
+proc clock_sinks {net through_gates} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend sinks $inst
+    } elseif {[string match BUF* $master] || ($through_gates && [string match ICG* $master])} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet] $through_gates] }
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {insts} {
+  set values [lmap inst $insts { get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise }]
+  return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set free_arrival [late_arrival [clock_sinks [$block findNet clk] 0]]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+  if {![llength $sinks]} continue
+  set early [expr {$free_arrival - [late_arrival $sinks]}]
+  set count [expr {$early > 11.0 ? int(round($early / 22.0)) : 0}]
+  for {set index 0} {$index < $count} {incr index} {
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set name [$gate getName]_eco_delay$index
+    while {[$block findInst $name] ne "NULL"} { append name _a }
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set delayed [odb::dbNet_create $block ${name}_clk]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation {*}[$gate getLocation]
+    $delay setPlacementStatus PLACED
+  }
+  utl::report [format "eco: %s %.1f ps ahead of the free registers at SS, %d delay buffers added" \
+    [$gate getName] $early $count]
 }
 
 # =============================================================================
