@@ -261,24 +261,31 @@ The clock enters at the middle of the west edge and is built as one tree
 rooted at the centre of the tile. The register tree is an H-tree of LVT
 buffers (BUFx4f to BUFx12f, with a BUFx24 root) whose leaves drive at most 20
 flip-flops within 40 um, so that the clock-pin slew stays under 60 ps at TT.
-Each register-file entry's clock gate starts a branch of its own, balanced
-against the free branches. Clock wires are estimated on M5 before routing.
+Each register-file entry's clock gate starts a branch of its own. The gated
+branches come out of the builder ahead of the free ones, so each gate takes
+BUFx2 delay buffers ahead of its clock pin until its registers' mean arrival
+meets the free registers' mean at SS: first on placement estimates in the
+tree stage, then on routed parasitics in the ECO stage. Clock wires are
+estimated on M5 before routing.
 
-The SRAM clock pins hang on the register tree, at least 30 ps ahead of the
-bank input registers at FF (about 50 ps at SS). That reduces the hold
-buffering at the macro inputs, whose hold time is 50 ps, and the read path
-in X gains the same time. Each bank's two macros share one BUFx4f in the
-bank channel, fed from the lowest tree level that gives the 30 ps lead with
-the buffer in place.
+The SRAM clock pins hang on the register tree, 30 to 120 ps ahead of the
+bank input registers at every corner. That reduces the hold buffering at the
+macro inputs, whose hold time is 50 ps, and the read path in X gains the
+same time. Each bank's two macros share one BUFx4f in the bank channel, fed
+from the lowest tree level that gives 35 ps at FF with the buffer in place,
+and BUFx2 delay buffers ahead of it bring a larger lead down to 50 ps. The
+lead grows by up to 25 ps on routed wires and by a factor of about 1.65 from
+FF to SS, and the ECO stage adds delay where the SS lead on routed
+parasitics exceeds 110 ps.
 
-The tree is held to the limits below, which the clock report checks at SS
-and FF on the final database.
+The tree is held to the limits below, which the clock report checks at SS,
+TT and FF on the final database.
 
 ================================ ==========================================
 quantity                         limit
 ================================ ==========================================
 insertion delay, any register    at most 450 ps
-spread of register arrivals      at most 120 ps, about a tenth of the period
+spread of register arrivals      at most 50 ps at SS
 SRAM clock lead over its bank    30 ps to 120 ps
 ================================ ==========================================
 
@@ -296,8 +303,12 @@ cycle-by-cycle behaviour.
 
 Every flip-flop except those inside the macros is scanned, with ASAP7's SDFH
 cells. They have only an inverted output, so each chain inverts. Eight chains
-of about equal length are stitched by location in horizontal stripes, from
-``scan_in[i]`` at the west edge to ``scan_out[i]`` at the east edge.
+of equal length (within one flop) run from ``scan_in[i]`` at the west edge
+to ``scan_out[i]`` at the east edge. They are stitched by location after
+global placement and stitched again once the clock tree is built, in the
+order of the clock leaves that the flops hang on, so that consecutive flops
+share a leaf or hang on neighbouring leaves and shift meets hold by order,
+with few hold buffers.
 ``scan_en`` drives the test enable of every clock gate. The ``func`` mode
 holds ``scan_en`` at 0 by case analysis, and the ``shift`` mode holds it at 1.
 
@@ -363,21 +374,30 @@ north and south edge pins          568 each, over about 55 um at the middle
 ---------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
-rails, M5 and M6 straps that also reach the macros' M4 supply pins, and M7,
-M8 and M9 meshes, denser over the macro rows. The tile's supply pins are its
-M9 straps. Static IR drop is judged with feed points at the chip's bumps over
-the tile, each rail on a 50 um pitch and each bump fed as its pad footprint
-on the M9 straps under it, with each macro taken at 2.0 mW. The limit is 2% for
-each rail.
+rails, M5 and M6 straps that also reach the macros' M4 supply pins, an M7
+mesh twice as dense over the macros, and M8 and M9 meshes. The M9 straps of
+each net are 2.0 um wide every 10.8 um over the whole core, VDD and VSS
+interleaved 5.4 um apart. M8 straps of 1.6 um repeat every 5.4 um for each
+net over the macro rows, which draw about three times the band's current
+density, and every 10.8 um over the band. The tile's supply pins are its M9
+straps.
 
-The bumps form a 4 x 4 array for each rail, with the power array 12.5 um
-below and left of the die's centre and the ground array offset by half a
-pitch in both directions. The M9 straps repeat every 21.6 um for each net,
-which does not divide the bump pitch, so each bump is moved sideways onto
-the nearest M9 strap of its net, by at most 10.8 um. Its 16 um pad then
-feeds every strap of that net under it at 2 um steps.
-``scripts/bump_sources.tcl`` writes these feed points into the sign-off
-configuration from the power grid.
+Static IR drop is judged with feed points at the chip's bumps over the
+tile, each rail on a 50 um pitch, the ground array half a pitch from the
+power array in both directions. The tile side is not a whole number of
+pitches, so each tile of a row or column sees the array at another offset.
+With M9 straps every 10.8 um for each net, a 16 um pad covers a whole strap
+of its own net at any offset, and no bump is moved. Each pad feeds every
+strap of its net under it at 2 um steps. ``scripts/bump_sources.tcl`` writes
+the feed points for a given offset and checks a written file against the
+array and the straps. The sign-off file holds the array with no offset,
+which gave the worst drop of the offsets judged (``runs/grid_offsets.rst``).
+The limit is 2% for each rail.
+
+The macro's Liberty view carries 1.345 pJ on each clock edge, 2.3 mW at
+850 MHz, which covers the 2.0 mW a macro that the requirements assume, so
+the power check adds nothing to it. Power and drop over the macros rest on
+that typical-only view and are estimates.
 
 8 Budgets
 =========
