@@ -47,8 +47,9 @@ count-cells-selftest: $(FINAL_ODB)
 # copy whose bank 0 macros hang on a leaf of their registers' tree
 clock-report: $(FINAL_ODB)
 	rm -f build/pnr/6_final.clock.spef
-	CHECK_ODB=$(FINAL_ODB) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl
-	CHECK_ODB=$(FINAL_ODB) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
+	status=0; for corner in SS TT FF; do \
+	  CHECK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 clock-report-selftest: $(FINAL_ODB)
 	@mkdir -p build/checks

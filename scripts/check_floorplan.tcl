@@ -173,13 +173,14 @@ if {!$open_channels} {
 
 # Once cells are legalized, none comes closer to a macro than its halo, and
 # a bank channel holds only that bank's input registers, the buffers and
-# inverters of repair and hold, and taps.
+# inverters of repair and hold, and taps. A register is found behind as many
+# as eleven buffers and inverters, since repair and hold may chain several.
 set bank_cells {}
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set cell [$driver getInst]

@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Judges the built tree of CHECK_ODB in the functional mode at one corner
-# (CLOCK_CORNER, SS or FF), one corner a session as sign-off times them.
+# (CLOCK_CORNER, SS, TT or FF), one corner a session as sign-off times them.
 # Limits: insertion delay at most 450 ps, a spread of register clock
 # arrivals of at most 50 ps, and every bank's macros 30 to 120 ps ahead of
 # its input registers.
