@@ -38,6 +38,7 @@ endef
 # pinned as well, so that a run repeats exactly.
 $(PNR_DIR)/5_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 $(PNR_DIR)/5_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/5_ports.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 # A stage runs again when the content of its scripts changes, not their
 # dates, so a build folder kept from an earlier checkout stays valid. Each
@@ -149,8 +150,13 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
 	$(call run_eco,flow/scripts/eco_fast.tcl,eco_fast_5_eco1,ECO_INPUT=5_eco1.odb)
 	$(call run_eco,flow/scripts/eco.tcl,5_eco,ECO_INPUT=5_eco1.odb ECO_OUTPUT=5_eco.odb)
 
+# Input ports that meet logic after the scan chains moved get their buffer.
+$(eval $(call stamp,eco_ports,flow/scripts/eco_ports.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/5_ports.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/eco_ports.md5
+	$(call run_stage,flow/scripts/eco_ports.tcl,$@)
+
 $(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/finish.md5
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_ports.odb $(STAMP_DIR)/finish.md5
 	$(call run_stage,flow/scripts/finish.tcl,$@)
 
 # The layer file names its LEFs relative to the DEF's folder, so both stay in

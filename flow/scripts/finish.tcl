@@ -5,7 +5,7 @@
 set ::flow_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_eco.odb
+load_design 5_ports.odb
 set_propagated_clock [all_clocks]
 
 # =============================================================================

@@ -1,0 +1,92 @@
+# =============================================================================
+# eco_ports.tcl : a buffer at every input port that meets logic
+# =============================================================================
+
+# The scan chains are stitched again after the tree, and a chain whose head
+# flop changed loses the buffer that placement put at its scan input. Every
+# input port whose net reaches a cell other than a buffer gets one at its
+# pin here, and only the nets whose pins change are routed again.
+source [file join [file dirname [info script]] setup.tcl]
+load_design 5_eco.odb
+
+set block [ord::get_db_block]
+
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set signatures_before [net_signatures]
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $bare]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set name [$bterm getName]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [lmap pin [lsort $bare] {string map {\\ {}} $pin}]] \
+    -location [list [expr {$x + 2.0}] $y] -buffer_name port_buffer
+  utl::report "eco_ports: $name meets [llength $bare] pins directly, buffered"
+  incr buffered
+}
+utl::report "eco_ports: $buffered input ports buffered"
+
+# =============================================================================
+# Legalization and incremental route
+# =============================================================================
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set signatures_after [net_signatures]
+set rerouted 0
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+utl::report "eco_ports: $rerouted nets to route again"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc_ports.rpt -droute_end_iter 64 -verbose 1
+
+save_design 5_ports.odb
