@@ -109,7 +109,10 @@ The register-file size is the only free parameter, so it is set to 12, the
 nearest to 50,000 in the accepted range, which removes about 3,000 cells.
 The planned size is corrected to about 75,000 placed cells after the clock
 tree and hold repair, within the specification's ceiling of 100,000. No logic
-was added or removed to reach a size.
+was added or removed to reach a size. The six-entry receive FIFOs added 512
+flip-flops (71,145 synthesized cells), and stitching the scan chains in
+clock-leaf order removed most hold buffers, so the routed tile holds 74,663
+placed cells with 1,832 hold buffers (run 9).
 
 3 Pipeline
 ==========

@@ -32,6 +32,7 @@ run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   are
 6     d71538e  sign-off          -1.4     -1.4     -9.6     0          0     21,561      76,025
 7     3c43a04  sign-off, ECO     -8.8     -29.1    -2.1     0          0     21,566      76,083
 8     b20aff6  sign-off, 2 ECOs  +11.2    0.0      +5.0     0          0     21,571      76,144
+9     506a501  sign-off, 2 ECOs  +5.3     0.0      +1.7     0          0     21,653      74,664
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 
 Run 1 had a register file of 16 entries, the later runs 12. Run 2 repeated
@@ -40,7 +41,9 @@ register file changed to 12 entries, which run 3 then took with the same
 flow. Run 5 restarted from the global placement of run 4. The worst slack
 was +1.3 ps in run 3, +3.7 ps in run 4 and +28.3 ps in run 5. Run 6 took
 run 5 through the clock tree, routing and the GDS. Runs 7 and 8 added one
-and then two ECO rounds on the routed database of run 6.
+and then two ECO rounds on the routed database of run 6. Run 9 was built
+again from synthesis with six-entry ring receive FIFOs and the fixes of
+the closure plan, through two ECO rounds and a port stage.
 
 2 Records
 =========
@@ -63,6 +66,8 @@ record                            decision
 ``scan_shift.rst``                scan shift through all 8 chains of run 5
 ``run6_first_full_pass.rst``      clock tree, routing and the first sign-off run
 ``run7_routed_eco.rst``           ECO on extracted parasitics, one corner a session
-``run8_signoff.rst``              second ECO round and the sign-off run of record
-``rtl_freeze.rst``                the frozen RTL and its sizes
+``run8_signoff.rst``              second ECO round and the first complete sign-off
+``rtl_freeze.rst``                the frozen RTL, its sizes and the one change after
+``grid_offsets.rst``              M8 and M9 grid judged at six bump array offsets
+``run9_closure.rst``              the closure build and the sign-off run of record
 ================================= ==================================================

@@ -5,16 +5,18 @@ vpe_tile,bench_load_to_use_cycles,4
 vpe_tile,bench_mac_per_cycle,1
 vpe_tile,bench_mem_per_cycle,1
 vpe_tile,bench_return_hop_cycles,1
+vpe_tile,bench_ring_words_per_cycle,1
 vpe_tile,bench_row_hop_cycles,1
-vpe_tile,cell_area_um2,10335.5
+vpe_tile,bench_stride_dma_beats_per_cycle,0.15
+vpe_tile,bench_stride_mem_per_cycle,0.858
+vpe_tile,cell_area_um2,10416.7
 vpe_tile,core_area_um2,41665
 vpe_tile,die_area_um2,43447.2
 vpe_tile,excepted_endpoints,0
 vpe_tile,exceptions,2
-vpe_tile,hold_slack_ns,0.005024
+vpe_tile,hold_slack_ns,0.001664
 vpe_tile,period_ns,1.176
-vpe_tile,power_mw,102.78
-vpe_tile,setup_slack_ns,0.011166
-vpe_tile,synth_cells,69046
-vpe_tile,timed_endpoints,48096
-vpe_tile,wire_length_um,837372
+vpe_tile,setup_slack_ns,0.005341
+vpe_tile,synth_cells,71129
+vpe_tile,timed_endpoints,50168
+vpe_tile,wire_length_um,834444
