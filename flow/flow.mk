@@ -54,7 +54,7 @@ $(STAMP_DIR)/$(1).md5: FORCE
 endef
 
 .PHONY: FORCE synth floorplan pins pdn scan global_place place place_report \
-        cts global_route detail_route eco final gds final_report views flow_ci check_floorplan \
+        cts global_route detail_route route_eco final gds final_report views flow_ci check_floorplan \
         count_cells clean_synth clean_pnr
 
 # =============================================================================
@@ -122,7 +122,7 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_gpl.odb $(STAMP_DIR)/place.md5
 cts:          $(PNR_DIR)/4_cts.odb
 global_route: $(PNR_DIR)/5_grt.odb
 detail_route: $(PNR_DIR)/5_route.odb
-eco:          $(PNR_DIR)/5_eco.odb
+route_eco:    $(PNR_DIR)/5_eco.odb
 final:        $(PNR_DIR)/6_final.odb
 gds:          $(PNR_DIR)/6_final.gds
 
