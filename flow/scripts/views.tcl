@@ -19,20 +19,9 @@ source [file join [file dirname [info script]] corner.tcl]
 read_corner_liberty $corner
 read_db $pnr_dir/6_final.odb
 
-# The technology LEF gives the cut layers no resistance. The extraction takes
-# the platform's via resistances (setRC.tcl, in kilohms), with V9 at V8's
-# figure, which the platform leaves out, so that the SPEF carries the vias.
-set channel [open $platform_dir/setRC.tcl]
-set via_ohms {}
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^set_layer_rc -via (V[0-9]) -resistance ([0-9.eE+-]+)} $line -> layer kilohms]} {
-    dict set via_ohms $layer [expr {$kilohms * 1000.0}]
-  }
-}
-close $channel
-if {[dict size $via_ohms] != 8} { error "views: [dict size $via_ohms] via resistances in setRC.tcl, 8 expected" }
-dict set via_ohms V9 [dict get $via_ohms V8]
-dict for {layer ohms} $via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+# The SPEF carries the vias, as sign-off's extraction does.
+source [file join [file dirname [info script]] via_rc.tcl]
+set_via_resistance
 
 # =============================================================================
 # Constraints
