@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+# =============================================================================
+# write_design.py : design file of the patched tree
+# =============================================================================
+
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--tree", required=True, help="folder of the patched tree")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--check", action="store_true", help="fail when the output differs")
+    arguments = parser.parse_args()
+
+    # Sources, bench and flow settings come from the tree, and everything
+    # else, the bench runs too, from the frozen design file.
+    design = json.load(open(arguments.design))
+    tree = arguments.tree.rstrip("/") + "/"
+    design["files"] = [tree + path for path in design["files"]]
+    design["inc"] = [tree + path for path in design["inc"]]
+    design["bench"]["files"] = [tree + path for path in design["bench"]["files"]]
+    design["bench"]["inc"] = [tree + path for path in design["bench"]["inc"]]
+    design["flow"]["config"] = tree + design["flow"]["config"]
+    text = json.dumps(design, indent=2) + "\n"
+
+    if arguments.check:
+        try:
+            current = open(arguments.output).read()
+        except FileNotFoundError:
+            current = ""
+        if current != text:
+            sys.exit("write_design: %s differs from %s; write it again with this script"
+                     % (arguments.output, arguments.design))
+        return
+    with open(arguments.output, "w") as stream:
+        stream.write(text)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,51 @@
+# =============================================================================
+# vpe_tile_eco.toml : sign-off of the tile after the bank-select change
+# =============================================================================
+
+include  = ["signoff/vpe_tile.limits.toml", "signoff/vpe_tile.common.toml", "signoff/vpe_tile.bumps.toml"]
+design   = "$design"
+patience = 4
+
+# The change builds under build/eco from the signed-off database. A trial on
+# another start database sets these three on the command line (-D).
+[vars]
+design = "eco/design.json"
+eco    = "build/eco"
+start  = "build/pnr"
+
+# =============================================================================
+# Files
+# =============================================================================
+
+[files]
+synth = "$eco/synth/vpe_tile.v"
+odb   = "$eco/pnr/6_final.odb"
+gds   = "$eco/pnr/6_final.gds"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+
+# Only the patch gates and their nets may differ from the signed-off layout.
+[frozen]
+start = "$start/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The one gate that the change leaves without a load (runs/late_change_cells.txt).
+except = ["_119605_"]
+reason = "_119605_ (OR3x1) is replaced by a copy that takes the changed bank bit; every load moved to the copy, and the gate, left without a load, was removed as dead"
+
+# =============================================================================
+# Goals of the change
+# =============================================================================
+
+# The strided run (load/store unit and DMA at 128 B and 1 KB together) gives
+# the lower of its two rates. On the frozen mapping every access of a 128 B
+# stride meets one bank; the change spreads them over all eight, so both
+# ports run at full rate.
+[[goal]]
+figure = "bench_stride_mem_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_stride_dma_beats_per_cycle"
+min    = 1.0
