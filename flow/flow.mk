@@ -186,17 +186,24 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/klayout.lyt
 # and SDC. Each corner's model comes from a session of its own.
 VIEW_DIR := build/views
 
-views: $(VIEW_DIR)/vpe_tile.gds $(VIEW_DIR)/vpe_tile_ff.lib $(VIEW_DIR)/vpe_tile_tt.lib
+views: $(VIEW_DIR)/vpe_tile.gds $(VIEW_DIR)/vpe_tile_ff.lib $(VIEW_DIR)/vpe_tile_tt.lib \
+       $(VIEW_DIR)/vpe_tile_func.sdc $(VIEW_DIR)/vpe_tile_shift.sdc
 
-$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/corner.tcl
+$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/corner.tcl flow/scripts/via_rc.tcl
 	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
-	@rm -f $(VIEW_DIR)/vpe_tile.spef
+	@rm -f $(VIEW_DIR)/vpe_tile_ss.spef
 	VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/views_ss.log; exit 1; }
 
 $(VIEW_DIR)/vpe_tile_%.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl $(VIEW_DIR)/vpe_tile_ss.lib
+	@rm -f $(VIEW_DIR)/vpe_tile_$*.spef
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl \
 	  > $(PNR_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_$*.log; exit 1; }
+
+# The constraints of each mode, written from the SS session's SPEF.
+$(VIEW_DIR)/vpe_tile_%.sdc: $(VIEW_DIR)/vpe_tile_ss.lib flow/scripts/view_sdc.tcl flow/sdc/vpe_tile.sdc
+	VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/view_sdc.tcl \
+	  > $(PNR_DIR)/logs/view_sdc_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/view_sdc_$*.log; exit 1; }
 
 $(VIEW_DIR)/vpe_tile.gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)

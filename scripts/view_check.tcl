@@ -17,7 +17,7 @@ set view_dir    [file normalize [setting VIEW_DIR $project_dir/build/views]]
 set work_dir    [file normalize [setting VIEW_CHECK_DIR $project_dir/build/view_check]]
 set model_file  [file normalize [setting VIEW_LIBERTY $view_dir/vpe_tile_$suffix.lib]]
 set netlist     [file normalize [setting VIEW_NETLIST $view_dir/vpe_tile.v]]
-set spef_file   [file normalize [setting VIEW_SPEF $view_dir/vpe_tile.spef]]
+set spef_file   [file normalize [setting VIEW_SPEF $view_dir/vpe_tile_$suffix.spef]]
 set wrapper     [file normalize [setting VIEW_WRAPPER $project_dir/tests/cases/view_wrapper.v]]
 file mkdir $work_dir
 

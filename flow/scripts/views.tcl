@@ -39,8 +39,10 @@ set channel [open $view_sdc w]
 puts $channel $constraints
 close $channel
 
+# ASAP7 has one set of RC rules, so the three corners' SPEFs hold the same
+# parasitics. Each session writes its own to keep one file a corner.
 set ::env(SIGNOFF_MODE) func
-read_routed_timing $view_dir/vpe_tile.spef $view_sdc
+read_routed_timing $view_dir/vpe_tile_$suffix.spef $view_sdc
 set_drive 0 [all_inputs]
 
 # =============================================================================
@@ -49,10 +51,8 @@ set_drive 0 [all_inputs]
 
 write_timing_model -library_name vpe_tile_$suffix $view_dir/vpe_tile_$suffix.lib
 
-# The corner-free views come with the slow corner's session, which also
-# extracts the SPEF that the other corners read.
+# The corner-free views come with the slow corner's session.
 if {$corner eq "SS"} {
-  write_sdc -no_timestamp $view_dir/vpe_tile.sdc
   write_abstract_lef -bloat_occupied_layers $view_dir/vpe_tile.lef
   write_verilog $view_dir/vpe_tile.v
 }
