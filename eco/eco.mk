@@ -18,7 +18,7 @@ ECO_LOGS  := $(ECO_PNR)/logs
 
 ECO_PATCHES := eco/bank_select_xor.patch
 
-.PHONY: eco eco_tree eco_synth eco_plan eco-views eco-view-check
+.PHONY: eco eco_tree eco_synth eco_plan eco-views eco-view-check eco-ir-standin
 
 # The flow names its own routed-database repair stage route_eco. A trial on
 # another start database sets ECO_START, ECO_FROZEN_SYNTH and ECO_DIR.
@@ -134,15 +134,31 @@ $(ECO_PNR)/reports/patch_check.txt: $(ECO_PNR)/6_patch.odb
 	  --patched $(ECO_SYNTH)/vpe_tile.v --layout $(ECO_PNR)/6_patch.v --report $@ \
 	  > $(ECO_LOGS)/patch_check.log 2>&1 || { tail -20 $(ECO_LOGS)/patch_check.log; exit 1; }
 
-$(ECO_PNR)/6_setup.odb: $(ECO_PNR)/6_patch.odb $(ECO_PNR)/reports/patch_check.txt eco/repair.tcl $(ECO_TCL)
-	@rm -f $(ECO_PNR)/6_patch.spef
-	$(call eco_session,eco/repair.tcl,$@,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(ECO_PNR)/6_patch.spef \
-	  ECO_CORNER=SS ECO_CHANGES=$(ECO_PNR)/reports/6_patch.txt)
+# Extraction reorders the wires of every net and drops the router's patch
+# shapes, so each SPEF comes from a session that writes no database.
+$(ECO_PNR)/%.spef: $(ECO_PNR)/%.odb eco/extract.tcl eco/common.tcl
+	@mkdir -p $(ECO_LOGS)
+	@echo "openroad eco/extract.tcl -> $@"
+	@ECO_INPUT=$< ECO_SPEF=$@ $(ECO_SESSION) eco/extract.tcl > $(ECO_LOGS)/extract_$*.log 2>&1 \
+	  || { tail -40 $(ECO_LOGS)/extract_$*.log; rm -f $@; exit 1; }
 
-$(ECO_PNR)/6_hold.odb: $(ECO_PNR)/6_setup.odb eco/repair.tcl $(ECO_TCL)
-	@rm -f $(ECO_PNR)/6_setup.spef
+# Slew comes first, since a buffer on a changed net moves its delays, and
+# each later session times the routed result of the one before.
+ECO_REPORTS := $(ECO_PNR)/reports
+
+$(ECO_PNR)/6_slew.odb: $(ECO_PNR)/6_patch.odb $(ECO_PNR)/6_patch.spef $(ECO_REPORTS)/patch_check.txt \
+                       eco/repair.tcl $(ECO_TCL)
+	$(call eco_session,eco/repair.tcl,$@,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(ECO_PNR)/6_patch.spef \
+	  ECO_STEP=slew ECO_CORNER=SS ECO_CHANGES=$(ECO_REPORTS)/6_patch.txt)
+
+$(ECO_PNR)/6_setup.odb: $(ECO_PNR)/6_slew.odb $(ECO_PNR)/6_slew.spef eco/repair.tcl $(ECO_TCL)
+	$(call eco_session,eco/repair.tcl,$@,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(ECO_PNR)/6_slew.spef \
+	  ECO_STEP=setup ECO_CORNER=SS ECO_CHANGES="$(ECO_REPORTS)/6_patch.txt $(ECO_REPORTS)/6_slew.txt")
+
+$(ECO_PNR)/6_hold.odb: $(ECO_PNR)/6_setup.odb $(ECO_PNR)/6_setup.spef eco/repair.tcl $(ECO_TCL)
 	$(call eco_session,eco/repair.tcl,$@,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(ECO_PNR)/6_setup.spef \
-	  ECO_CORNER=FF ECO_CHANGES="$(ECO_PNR)/reports/6_patch.txt $(ECO_PNR)/reports/6_setup.txt")
+	  ECO_STEP=hold ECO_CORNER=FF \
+	  ECO_CHANGES="$(ECO_REPORTS)/6_patch.txt $(ECO_REPORTS)/6_slew.txt $(ECO_REPORTS)/6_setup.txt")
 
 $(ECO_PNR)/6_final.odb: $(ECO_PNR)/6_hold.odb eco/finish.tcl $(ECO_TCL)
 	$(call eco_session,eco/finish.tcl,$@,ECO_INPUT=$<)
@@ -189,21 +205,27 @@ ECO_VIEW_STAGE = FLOW_THREADS=$(ECO_THREADS) PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_V
                  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/scripts/views.tcl
 
 eco-views: $(ECO_VIEWS)/vpe_tile.gds $(ECO_VIEWS)/vpe_tile_ss.lib $(ECO_VIEWS)/vpe_tile_tt.lib \
-           $(ECO_VIEWS)/vpe_tile_ff.lib
+           $(ECO_VIEWS)/vpe_tile_ff.lib $(ECO_VIEWS)/vpe_tile_func.sdc $(ECO_VIEWS)/vpe_tile_shift.sdc
 
 $(ECO_VIEWS)/vpe_tile.gds: $(ECO_PNR)/6_final.gds
 	@mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
-$(ECO_VIEWS)/vpe_tile_ss.lib: $(ECO_PNR)/6_final.odb flow/scripts/views.tcl flow/scripts/corner.tcl
+$(ECO_VIEWS)/vpe_tile_ss.lib: $(ECO_PNR)/6_final.odb flow/scripts/views.tcl flow/scripts/corner.tcl flow/scripts/via_rc.tcl
 	@mkdir -p $(ECO_VIEWS) $(ECO_LOGS)
-	@rm -f $(ECO_VIEWS)/vpe_tile.spef
+	@rm -f $(ECO_VIEWS)/vpe_tile_ss.spef
 	VIEW_CORNER=SS $(ECO_VIEW_STAGE) > $(ECO_LOGS)/views_ss.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/views_ss.log; exit 1; }
 
 $(ECO_VIEWS)/vpe_tile_%.lib: $(ECO_PNR)/6_final.odb flow/scripts/views.tcl $(ECO_VIEWS)/vpe_tile_ss.lib
+	@rm -f $(ECO_VIEWS)/vpe_tile_$*.spef
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(ECO_VIEW_STAGE) > $(ECO_LOGS)/views_$*.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/views_$*.log; exit 1; }
+
+$(ECO_VIEWS)/vpe_tile_%.sdc: $(ECO_VIEWS)/vpe_tile_ss.lib flow/scripts/view_sdc.tcl flow/sdc/vpe_tile.sdc
+	VIEW_MODE=$* FLOW_THREADS=$(ECO_THREADS) PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_VIEWS) \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/scripts/view_sdc.tcl \
+	  > $(ECO_LOGS)/view_sdc_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/view_sdc_$*.log; exit 1; }
 
 eco-view-check: $(ECO_VIEWS)/vpe_tile_ss.lib $(ECO_VIEWS)/vpe_tile_tt.lib $(ECO_VIEWS)/vpe_tile_ff.lib \
                 scripts/view_check.tcl tests/cases/view_wrapper.v
@@ -212,3 +234,18 @@ eco-view-check: $(ECO_VIEWS)/vpe_tile_ss.lib $(ECO_VIEWS)/vpe_tile_tt.lib $(ECO_
 	    sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl \
 	    > $(ECO_DIR)/view_check/view_check_$$corner.log 2>&1 || status=1; \
 	  sed -n '/slack in ps/,$$p' $(ECO_DIR)/view_check/view_check_$$corner.log; done; exit $$status
+
+# =============================================================================
+# Power and IR drop stand-in of the changed database
+# =============================================================================
+
+# As the tile's ir-standin (Makefile): signoff 1.6d stops the power and ir
+# checks on the specification's macro figure of 0 mW, so this runs the same
+# two checks of the changed database with 0.001 mW a macro.
+eco-ir-standin: $(ECO_PNR)/6_final.gds
+	@mkdir -p $(ECO_DIR)/checks
+	sed 's/^macro_mw.fakeram_256x64 = 0.0$$/macro_mw.fakeram_256x64 = 0.001/' signoff/vpe_tile.limits.toml > $(ECO_DIR)/checks/limits_standin.toml
+	grep -q '^macro_mw.fakeram_256x64 = 0.001$$' $(ECO_DIR)/checks/limits_standin.toml
+	sed 's#"signoff/vpe_tile.limits.toml"#"$(ECO_DIR)/checks/limits_standin.toml"#' signoff/vpe_tile_eco.toml > $(ECO_DIR)/checks/standin.toml
+	grep -q '"$(ECO_DIR)/checks/limits_standin.toml"' $(ECO_DIR)/checks/standin.toml
+	signoff run $(ECO_DIR)/checks/standin.toml --only power,ir -j 4 --out build/signoff/eco_standin
