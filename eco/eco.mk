@@ -18,7 +18,7 @@ ECO_LOGS  := $(ECO_PNR)/logs
 
 ECO_PATCHES := eco/bank_select_xor.patch
 
-.PHONY: eco eco_tree eco_synth eco_plan eco-views eco-view-check eco-ir-standin
+.PHONY: eco eco_tree eco_synth eco_plan eco-views eco-view-check eco-ir-standin eco-checks
 
 # The flow names its own routed-database repair stage route_eco. A trial on
 # another start database sets ECO_START, ECO_FROZEN_SYNTH and ECO_DIR.
@@ -249,3 +249,20 @@ eco-ir-standin: $(ECO_PNR)/6_final.gds
 	sed 's#"signoff/vpe_tile.limits.toml"#"$(ECO_DIR)/checks/limits_standin.toml"#' signoff/vpe_tile_eco.toml > $(ECO_DIR)/checks/standin.toml
 	grep -q '"$(ECO_DIR)/checks/limits_standin.toml"' $(ECO_DIR)/checks/standin.toml
 	signoff run $(ECO_DIR)/checks/standin.toml --only power,ir -j 4 --out build/signoff/eco_standin
+
+# =============================================================================
+# Own checks of the changed database
+# =============================================================================
+
+# The project's own checks that sign-off does not make: cell counts and SLVT
+# share, clock report, scan shift through the final netlist, and the reset
+# check of the patched RTL.
+eco-checks: $(ECO_PNR)/6_final.gds $(ECO_TREE)/.patched
+	@mkdir -p $(ECO_DIR)/checks
+	CHECK_ODB=$(ECO_PNR)/6_final.odb openroad -no_init -no_splash -exit scripts/count_cells.tcl
+	rm -f $(ECO_PNR)/6_final.clock.spef
+	status=0; for corner in SS TT FF; do \
+	  CHECK_ODB=$(ECO_PNR)/6_final.odb CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+	scripts/scan_shift.sh $(ECO_PNR)/6_final.odb $(ECO_DIR)/checks/scan
+	scripts/reset_xcheck.sh $(ECO_TREE) $(ECO_DIR)/checks/xcheck

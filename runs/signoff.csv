@@ -20,3 +20,24 @@ vpe_tile,setup_slack_ns,0.005341
 vpe_tile,synth_cells,71129
 vpe_tile,timed_endpoints,50168
 vpe_tile,wire_length_um,834444
+vpe_tile_eco,bench_col_hop_cycles,1
+vpe_tile_eco,bench_dma_bytes_per_cycle,16
+vpe_tile_eco,bench_load_to_use_cycles,4
+vpe_tile_eco,bench_mac_per_cycle,1
+vpe_tile_eco,bench_mem_per_cycle,1
+vpe_tile_eco,bench_return_hop_cycles,1
+vpe_tile_eco,bench_ring_words_per_cycle,1
+vpe_tile_eco,bench_row_hop_cycles,1
+vpe_tile_eco,bench_stride_dma_beats_per_cycle,1
+vpe_tile_eco,bench_stride_mem_per_cycle,1
+vpe_tile_eco,cell_area_um2,10420.5
+vpe_tile_eco,core_area_um2,41665
+vpe_tile_eco,die_area_um2,43447.2
+vpe_tile_eco,excepted_endpoints,0
+vpe_tile_eco,exceptions,2
+vpe_tile_eco,hold_slack_ns,0.001401
+vpe_tile_eco,period_ns,1.176
+vpe_tile_eco,setup_slack_ns,0.005301
+vpe_tile_eco,synth_cells,70901
+vpe_tile_eco,timed_endpoints,50168
+vpe_tile_eco,wire_length_um,835226
