@@ -92,11 +92,11 @@ id   failing case                              severity fix                     
 ==== ========================================= ======== ============================================ ==========================================
 R1   a RECV stream takes two thirds of a word  high     six-entry receive FIFOs, as many entries as  +test=ring +phase=rate (FIGURE
      a cycle: the receive loop is six cycles            the loop has cycles                          ring_words_per_cycle, goal at least 1.0)
-R2   the late change's configuration cannot    high     shared entries in                            ``signoff/vpe_tile_eco.toml`` run with
-     include the tile's, and would lose                 ``signoff/vpe_tile.common.toml``, a design   equiv, rtl and bench on the patched tree
-     modes, scan ports and allowances                   file of its own for the patched tree
-R3   the bank-select XOR costs more than the   high     flow-mode max delay 80 ps under the period   bank-select slack in the final report of
-     62.5 ps left on the DMA bank decode                on the bank-select paths of both ports       the run of record, trial patch timing
+R2   the late change's configuration cannot    high     shared entries in                            sign-off of ``signoff/vpe_tile_eco.toml``
+     include the tile's, and would lose                 ``signoff/vpe_tile.common.toml``, a design   on the late change of run 9 (equiv, rtl,
+     modes, scan ports and allowances                   file of its own for the patched tree         bench), ``runs/late_change.rst``
+R3   the bank-select XOR costs more than the   high     flow-mode max delay 80 ps under the period   bank-select slack of run 9 before and
+     62.5 ps left on the DMA bank decode                on the bank-select paths of both ports       after ``make eco`` (``runs/late_change.rst``)
 R4   the tile side is not a whole number of    high     M9 straps of each net every 10.8 um, no      ``signoff run --only ir`` at offsets none,
      bump pitches, so some tiles see bumps              bump moved, worst offset in the sign-off     quarter, half and three quarters
      over the other rail's straps                       bump file                                    (``runs/grid_offsets.rst``)
@@ -120,8 +120,8 @@ C4   register skew 90 ps at SS, SRAM leads of  delay buffers ahead of the regist
      banks 0 and 4 at 124 and 122 ps at SS     clock gates, SRAM lead window of 35 to 50    run 9
                                                ps at FF in the tree stage, SS lead bound
                                                in the ECO stage
-C5   bank-select margin 62.5 ps at SS          flow-mode max delay on the bank-select       bank-select slack in run 9's final report,
-                                               paths                                        trial of ``make eco``
+C5   bank-select margin 62.5 ps at SS          flow-mode max delay on the bank-select       bank-select slack in run 9's final report
+                                               paths                                        and after ``make eco`` on run 9
 C6   bench neighbours reserved during a        neighbour model follows interface 6.4,       +test=ring (gather, flow and reset phases),
      second lap, tap lines 147-148 never       directed disabled-receiver case, named       +test=dma, coverage of
      reached, counterexamples without cases    cases D1, D2 and R1 to R3                    ``rtl/vpe_ring_tap.sv``

@@ -325,6 +325,10 @@ The load/store unit has priority at a bank. When an access of the DMA port
 has lost to the load/store unit four times in a row, issue inserts one bubble,
 so the DMA access wins within a few cycles.
 
+Two accesses meet on a bank when their byte address bits 6:4 are equal, and
+in the late change when bits 6:4 XOR 9:7 are equal. Either mapping is one to
+one, so the outcome of every access is the same and only its cycle differs.
+
 4 Network flits
 ===============
 

@@ -168,6 +168,13 @@ its output 218 ps after that edge, and in X the crossbar takes each port's
 bank output into its result register. No bank output register is needed, so
 the load-to-use latency is 4 with two cycles to spare against the limit of 6.
 
+The late change (``make eco``) selects the bank by byte address bits 6:4
+XOR 9:7 and keeps bits 14:7 as the row. The mapping stays one to one, so
+only which accesses meet on a bank changes. A stream at a stride of 128 B
+then cycles through all eight banks, and two streams at a stride of 1 KB
+whose addresses differ in bits 9:7 use different banks, where the frozen
+mapping puts all of them on one bank (``runs/late_change.rst``).
+
 4 DMA and network port
 ======================
 

@@ -61,3 +61,14 @@ synthesized cells                71,145               ORFS ``synth_stat.txt``, r
 starting utilization             48.4% (target 48%)   floorplan, run 9
 die                              208.44 x 208.44 um   floorplan, run 9
 ================================ ==================== =====================================
+
+2 Late change: bank select
+==========================
+
+The bank of a local-store access changes from byte address bits 6:4 to
+6:4 XOR 9:7 after sign-off, to spread strided accesses over the banks. The
+frozen RTL stays as it is, so that ``make`` rebuilds the signed-off tile,
+and the change is the patch ``eco/bank_select_xor.patch``, which
+``make eco`` applies to a copy of the tree and takes into the routed
+database (``runs/late_change.rst``). The mapping stays one to one, so no
+bench result changes but the strided run's rates.

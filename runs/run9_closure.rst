@@ -151,6 +151,8 @@ against flat timing (``doc/handoff.rst``).
 5 Not done
 ==========
 
-The late change of the bank select was not tried on this database, so the
-patched paths' slack is not known here; the flow's own report gives the
-bank-select paths 117.3 ps at SS against the 80 ps kept for it.
+The late change of the bank select was not tried on this database before
+its sign-off run; the flow's own report gave the bank-select paths 117.3 ps
+at SS against the 80 ps kept for it. It was built later on the same
+database, rebuilt from an empty build folder, and left the load/store
+bank-select paths at 47.9 ps after repair (``runs/late_change.rst``).
