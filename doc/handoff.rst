@@ -9,8 +9,10 @@ vpe_tile hand-off views
 1 Views
 =======
 
-Two databases are handed off: the signed-off tile (run 9, ``build/pnr``)
+Two databases are handed off: the tile of record (run 9, ``build/pnr``)
 and the late change of the bank select built on it (``build/eco/pnr``).
+Neither is signed off while the power and IR drop checks stay open
+(README section 2).
 ``make views`` writes the tile's views to ``build/views`` and
 ``make eco-views`` those of the late change to ``build/eco/views``, with the
 same file names. Each timing model comes from an OpenROAD session that

@@ -15,7 +15,7 @@ source $project_dir/flow/scripts/via_rc.tcl
 # Settings of the flow
 # =============================================================================
 
-# The flow's scripts stay as they built the signed-off database (editing one
+# The flow's scripts stay as they built the database of record (editing one
 # would restamp and rebuild its stages), so the settings and the footprint
 # and signature procedures below are copies of those in flow/scripts/setup.tcl
 # and flow/scripts/eco.tcl, not shared with them.

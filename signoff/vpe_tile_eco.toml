@@ -6,7 +6,7 @@ include  = ["signoff/vpe_tile.limits.toml", "signoff/vpe_tile.common.toml", "sig
 design   = "$design"
 patience = 4
 
-# The change builds under build/eco from the signed-off database. A trial on
+# The change builds under build/eco from the database of record. A trial on
 # another start database sets these three on the command line (-D).
 [vars]
 design = "eco/design.json"
@@ -26,7 +26,7 @@ gds   = "$eco/pnr/6_final.gds"
 # Frozen layout
 # =============================================================================
 
-# Only the patch gates and their nets may differ from the signed-off layout.
+# Only the patch gates and their nets may differ from the layout of record.
 [frozen]
 start = "$start/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
