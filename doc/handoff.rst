@@ -108,8 +108,8 @@ models.
 ``make`` rebuilds the tile's database from a clean checkout, each stage
 running again only when the content of its inputs changes, and ``make
 views`` its views. ``make eco`` then builds the late change from that
-database and ``make eco-views`` its views. The late change's stages are
-chained by file dates, not by content, so a build folder kept from an
-earlier checkout needs ``rm -rf build/eco`` before ``make eco``. From an
+database and ``make eco-views`` its views. The late change's stages, as
+the flow's, run again only when the content of their inputs changes
+(stamps in ``build/eco/stamps``). From an
 empty build folder, ``make`` took 87 minutes at commit 6ea74ba on 15
 cores, and the stages of ``make eco`` about 50 minutes together.

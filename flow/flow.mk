@@ -189,19 +189,21 @@ VIEW_DIR := build/views
 views: $(VIEW_DIR)/vpe_tile.gds $(VIEW_DIR)/vpe_tile_ff.lib $(VIEW_DIR)/vpe_tile_tt.lib \
        $(VIEW_DIR)/vpe_tile_func.sdc $(VIEW_DIR)/vpe_tile_shift.sdc
 
-$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/corner.tcl flow/scripts/via_rc.tcl
+$(eval $(call stamp,views,flow/scripts/views.tcl flow/scripts/corner.tcl flow/scripts/via_rc.tcl))
+$(eval $(call stamp,view_sdc,flow/scripts/view_sdc.tcl flow/sdc/vpe_tile.sdc))
+$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/views.md5
 	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
 	@rm -f $(VIEW_DIR)/vpe_tile_ss.spef
 	VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/views_ss.log; exit 1; }
 
-$(VIEW_DIR)/vpe_tile_%.lib: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl $(VIEW_DIR)/vpe_tile_ss.lib
+$(VIEW_DIR)/vpe_tile_%.lib: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/views.md5 $(VIEW_DIR)/vpe_tile_ss.lib
 	@rm -f $(VIEW_DIR)/vpe_tile_$*.spef
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl \
 	  > $(PNR_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_$*.log; exit 1; }
 
 # The constraints of each mode, written from the SS session's SPEF.
-$(VIEW_DIR)/vpe_tile_%.sdc: $(VIEW_DIR)/vpe_tile_ss.lib flow/scripts/view_sdc.tcl flow/sdc/vpe_tile.sdc
+$(VIEW_DIR)/vpe_tile_%.sdc: $(VIEW_DIR)/vpe_tile_ss.lib $(STAMP_DIR)/view_sdc.md5
 	VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/view_sdc.tcl \
 	  > $(PNR_DIR)/logs/view_sdc_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/view_sdc_$*.log; exit 1; }
 
@@ -212,14 +214,16 @@ $(VIEW_DIR)/vpe_tile.gds: $(PNR_DIR)/6_final.gds
 # The report stage runs with the GUI off screen, for its pictures.
 place_report: $(PNR_DIR)/reports/timing_place.txt
 
-$(PNR_DIR)/reports/timing_place.txt: $(PNR_DIR)/3_place.odb flow/scripts/report_place.tcl $(FLOW_COMMON)
+$(eval $(call stamp,report_place,flow/scripts/report_place.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/reports/timing_place.txt: $(PNR_DIR)/3_place.odb $(STAMP_DIR)/report_place.md5
 	@mkdir -p $(PNR_DIR)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/scripts/report_place.tcl \
 	  > $(PNR_DIR)/logs/report_place.log 2>&1 || { tail -40 $(PNR_DIR)/logs/report_place.log; exit 1; }
 
 final_report: $(PNR_DIR)/reports/timing_final.txt
 
-$(PNR_DIR)/reports/timing_final.txt: $(PNR_DIR)/6_final.odb flow/scripts/report_final.tcl $(FLOW_COMMON)
+$(eval $(call stamp,report_final,flow/scripts/report_final.tcl $(FLOW_COMMON)))
+$(PNR_DIR)/reports/timing_final.txt: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/report_final.md5
 	@mkdir -p $(PNR_DIR)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/scripts/report_final.tcl \
 	  > $(PNR_DIR)/logs/report_final.log 2>&1 || { tail -40 $(PNR_DIR)/logs/report_final.log; exit 1; }
