@@ -44,11 +44,11 @@ $(PNR_DIR)/5_ports.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 # dates, so a build folder kept from an earlier checkout stays valid. Each
 # stamp holds the checksums of a stage's inputs and is rewritten only when
 # they differ. Two makes may check a stamp at once, so it is compared in place
-# and never moved.
+# and never moved. A third argument names another folder for the stamp.
 STAMP_DIR := $(PNR_DIR)/stamps
 
 define stamp
-$(STAMP_DIR)/$(1).md5: FORCE
+$(or $(3),$(STAMP_DIR))/$(1).md5: FORCE
 	@mkdir -p $$(@D)
 	@md5sum $(2) | cmp -s - $$@ || md5sum $(2) > $$@
 endef
