@@ -110,6 +110,7 @@ running again only when the content of its inputs changes, and ``make
 views`` its views. ``make eco`` then builds the late change from that
 database and ``make eco-views`` its views. The late change's stages, as
 the flow's, run again only when the content of their inputs changes
-(stamps in ``build/eco/stamps``). From an
-empty build folder, ``make`` took 87 minutes at commit 6ea74ba on 15
-cores, and the stages of ``make eco`` about 50 minutes together.
+(stamps in ``build/eco/stamps``). From a clean clone at commit c95f465,
+``make`` took 86 minutes on 15 cores and ``make eco`` 51, and both
+databases and their views came out the same as those described here
+(``runs/clean_clone_rebuild.rst``).
