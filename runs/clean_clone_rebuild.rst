@@ -115,8 +115,11 @@ the checkout was touched, as a new checkout would leave them. Then:
 So a build folder kept from an earlier checkout is taken up again by
 content, and only the stage whose inputs changed runs again.
 
-5 Not done
-==========
+5 Release bars
+==============
 
 Release 1.0 was not made: the power and ir rows of both configurations
-stay open (``signoff/pending``), and ``--release`` allows nothing open.
+stay open (``signoff/pending``). In the project's checkout, on the same
+databases, ``signoff run --release`` at commit a11560b ended SIGNOFF FAIL
+on those two rows only: ``build/signoff/release12`` (tile, 27 passed) and
+``build/signoff/eco_release12`` (late change, 28 passed).
