@@ -8,7 +8,7 @@ SIGNOFF_J  ?= 8
 
 .PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
         scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check ir-standin own-checks signoff clean
+        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check view-check-selftest own-checks signoff clean
 
 all: build/pnr/6_final.gds
 
@@ -68,9 +68,10 @@ check-final-selftest: $(FINAL_ODB)
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The bump feed points are generated from the power grid at the array offset
-# that gave the worst drop (runs/grid_offsets.rst) and committed. The check
+# that gave the worst drop on the database of record, half a pitch in x
+# (runs/grid_offsets.rst), and committed. The check
 # holds the committed file to the array and to the nets' straps.
-BUMP_OFFSET ?= 0 0
+BUMP_OFFSET ?= 0.5 0
 
 bumps: build/pnr/2_pdn.odb
 	CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMPS_TOML=signoff/vpe_tile.bumps.toml \
@@ -87,26 +88,28 @@ check-bumps-selftest: build/pnr/2_pdn.odb
 	  $(OPENROAD) scripts/bump_sources.tcl
 
 own-checks: check-final check-final-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps check-bumps-selftest ir-standin \
-            view-check
+            scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest check-bumps check-bumps-selftest \
+            view-check view-check-selftest
 
-# The views read back as a higher level reads them: the tile's timing model
-# with registers at its ports against flat timing of the same paths, one
-# corner a session.
-view-check: build/views/vpe_tile_ss.lib build/views/vpe_tile_tt.lib build/views/vpe_tile_ff.lib scripts/view_check.tcl tests/cases/view_wrapper.v
+# The views read back as a higher level reads them: the tile's early and late
+# timing models with registers at its ports against flat timing of the same
+# paths, one corner a session. It fails where a view is more than 10 ps
+# kinder than flat on any setup or hold path, and fails on the frame that
+# write_timing_model alone gives (one set of late arcs without derates).
+VIEW_LIBS := $(foreach corner,ss tt ff,build/views/vpe_tile_$(corner)_late.lib build/views/vpe_tile_$(corner)_early.lib)
+
+view-check: $(VIEW_LIBS) scripts/view_check.tcl tests/cases/view_wrapper.v
 	@mkdir -p build/view_check; status=0; for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl > build/view_check/view_check_$$corner.log 2>&1 || status=1; \
-	  sed -n '/slack in ps/,$$p' build/view_check/view_check_$$corner.log; done; exit $$status
+	  sed -n '/slack in ps/,$$p' build/view_check/view_check_$$corner.log | grep -v '^FAIL'; \
+	  grep -c '^FAIL' build/view_check/view_check_$$corner.log | sed 's/^/findings: /'; done; exit $$status
 
-# signoff 1.6d stops the power and ir checks on the specification's macro
-# figure of 0 mW. This stand-in runs the same two checks on the same files
-# with 0.001 mW a macro, which adds 16 uW to about 70 mW.
-ir-standin: build/pnr/6_final.gds
-	@mkdir -p build/checks
-	sed 's/^macro_mw.fakeram_256x64 = 0.0$$/macro_mw.fakeram_256x64 = 0.001/' signoff/vpe_tile.limits.toml > build/checks/limits_standin.toml
-	grep -q '^macro_mw.fakeram_256x64 = 0.001$$' build/checks/limits_standin.toml
-	sed 's#"signoff/vpe_tile.limits.toml"#"build/checks/limits_standin.toml"#' $(CONFIG) > build/checks/standin.toml
-	signoff run build/checks/standin.toml --only power,ir -j 4 --out build/signoff/standin
+view-check-selftest: $(VIEW_LIBS) scripts/view_check.tcl tests/cases/view_wrapper.v
+	@mkdir -p build/view_check/selftest
+	! VIEW_CORNER=SS VIEW_LATE=build/views/work/vpe_tile_ss_base.lib VIEW_EARLY=build/views/work/vpe_tile_ss_base.lib \
+	  VIEW_CHECK_DIR=build/view_check/selftest sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl \
+	  > build/view_check/selftest/view_check_SS.log 2>&1
+	grep 'view_check SS: FAIL' build/view_check/selftest/view_check_SS.log
 
 # =============================================================================
 # Sign-off

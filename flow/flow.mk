@@ -182,28 +182,33 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 
-# Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF
-# and SDC. Each corner's model comes from a session of its own.
+# Hand-off views: GDS, LEF, a late and an early Liberty model for each
+# corner, netlist, SPEF and SDC. Each corner's models come from a session of
+# their own.
 VIEW_DIR := build/views
 
-views: $(VIEW_DIR)/vpe_tile.gds $(VIEW_DIR)/vpe_tile_ff.lib $(VIEW_DIR)/vpe_tile_tt.lib \
+views: $(VIEW_DIR)/vpe_tile.gds $(foreach corner,ss tt ff,$(VIEW_DIR)/vpe_tile_$(corner)_late.lib $(VIEW_DIR)/vpe_tile_$(corner)_early.lib) \
        $(VIEW_DIR)/vpe_tile_func.sdc $(VIEW_DIR)/vpe_tile_shift.sdc
 
 $(eval $(call stamp,views,flow/scripts/views.tcl flow/scripts/corner.tcl flow/scripts/via_rc.tcl))
 $(eval $(call stamp,view_sdc,flow/scripts/view_sdc.tcl flow/sdc/vpe_tile.sdc))
-$(VIEW_DIR)/vpe_tile_ss.lib: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/views.md5
+$(VIEW_DIR)/vpe_tile_ss_late.lib: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/views.md5
 	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
-	@rm -f $(VIEW_DIR)/vpe_tile_ss.spef
+	@rm -f $(VIEW_DIR)/vpe_tile_ss.spef $(VIEW_DIR)/vpe_tile_ss.lib
 	VIEW_CORNER=SS VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl > $(PNR_DIR)/logs/views_ss.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/views_ss.log; exit 1; }
 
-$(VIEW_DIR)/vpe_tile_%.lib: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/views.md5 $(VIEW_DIR)/vpe_tile_ss.lib
-	@rm -f $(VIEW_DIR)/vpe_tile_$*.spef
+$(VIEW_DIR)/vpe_tile_%_late.lib: $(PNR_DIR)/6_final.odb $(STAMP_DIR)/views.md5 $(VIEW_DIR)/vpe_tile_ss_late.lib
+	@rm -f $(VIEW_DIR)/vpe_tile_$*.spef $(VIEW_DIR)/vpe_tile_$*.lib
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/views.tcl \
 	  > $(PNR_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_$*.log; exit 1; }
 
+# The early library comes from the late one's session.
+$(VIEW_DIR)/vpe_tile_%_early.lib: $(VIEW_DIR)/vpe_tile_%_late.lib
+	@test -f $@
+
 # The constraints of each mode, written from the SS session's SPEF.
-$(VIEW_DIR)/vpe_tile_%.sdc: $(VIEW_DIR)/vpe_tile_ss.lib $(STAMP_DIR)/view_sdc.md5
+$(VIEW_DIR)/vpe_tile_%.sdc: $(VIEW_DIR)/vpe_tile_ss_late.lib $(STAMP_DIR)/view_sdc.md5
 	VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD_STAGE) flow/scripts/view_sdc.tcl \
 	  > $(PNR_DIR)/logs/view_sdc_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/view_sdc_$*.log; exit 1; }
 

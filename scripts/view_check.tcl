@@ -15,7 +15,8 @@ set suffix      [string tolower $corner]
 set step        [setting VIEW_STEP flat]
 set view_dir    [file normalize [setting VIEW_DIR $project_dir/build/views]]
 set work_dir    [file normalize [setting VIEW_CHECK_DIR $project_dir/build/view_check]]
-set model_file  [file normalize [setting VIEW_LIBERTY $view_dir/vpe_tile_$suffix.lib]]
+set late_file   [file normalize [setting VIEW_LATE $view_dir/vpe_tile_${suffix}_late.lib]]
+set early_file  [file normalize [setting VIEW_EARLY $view_dir/vpe_tile_${suffix}_early.lib]]
 set netlist     [file normalize [setting VIEW_NETLIST $view_dir/vpe_tile.v]]
 set spef_file   [file normalize [setting VIEW_SPEF $view_dir/vpe_tile_$suffix.spef]]
 set wrapper     [file normalize [setting VIEW_WRAPPER $project_dir/tests/cases/view_wrapper.v]]
@@ -26,9 +27,12 @@ set period          1176.0
 set setup_margin    35.0
 set hold_margin     8.0
 
-# A view may not be more than 5 ps kinder on hold where flat is under 20 ps.
+# A view may not be more than 5 ps kinder on hold where flat is under 20 ps,
+# nor more than 10 ps kinder on any setup or hold path. Kinder is allowed
+# nowhere else; pessimism is reported, not judged.
 set hold_watch      20.0
 set hold_tolerance  5.0
+set optimism_limit  10.0
 
 set groups {row_in row_out row_wrap_in row_wrap_out col_in col_out col_wrap_in col_wrap_out
             ret_in ret_out net_in net_out issue_in issue_out barrier_in barrier_out reset_in}
@@ -54,7 +58,9 @@ proc wrapper_registers {} {
   foreach cell [get_cells {launch_* capture_*}] {
     set name [get_full_name $cell]
     set role [expr {[string match launch_* $name] ? "launch" : "capture"}]
-    set pin  [get_pins $name/[expr {$role eq "launch" ? "QN" : "D"}]]
+    # A launch register drives its tile input through a buffer, drive_NAME.
+    set outer [expr {$role eq "launch" ? "drive_[string range $name 7 end]/Y" : "$name/D"}]
+    set pin  [get_pins $outer]
     set net  [get_nets -of_objects $pin]
     set port ""
     foreach other [get_pins -of_objects $net] {
@@ -63,7 +69,7 @@ proc wrapper_registers {} {
     if {$port eq ""} { error "view_check: $name meets no tile port" }
     set direction [expr {$role eq "launch" ? "in" : "out"}]
     dict set found $name [dict create role $role port $port net [get_full_name $net] \
-                                      group [port_group $port $direction]]
+                                      outer $outer group [port_group $port $direction]]
   }
   return $found
 }
@@ -103,7 +109,8 @@ if {[info commands suppress_message] eq ""} {
 read_corner_liberty $corner
 
 if {$step eq "view"} {
-  read_liberty $model_file
+  read_liberty -max $late_file
+  read_liberty -min $early_file
 } else {
   read_verilog $netlist
 }
@@ -116,18 +123,22 @@ sta::set_report_path_format full_clock
 # View session
 # =============================================================================
 
-# The latency is set on the clock, so the tile's pin gets it too. OpenSTA
-# takes an ideal latency at a macro's clock pin as the latency of the
-# macro's registers and subtracts the model's clock tree path from it.
+# As a top signs off: the tile's clock pin takes the propagated clock, which
+# reaches it here through no wire at time 0 as in the flat session, and the
+# wrapper registers stand at the flat session's mean arrival. The model's
+# arcs carry the tile's derates, so the top derates only its own cells.
 if {$step eq "view"} {
   set latency $::env(VIEW_LATENCY)
   create_clock -name clk -period $period [get_ports clk]
   set_clock_latency $latency [get_clocks clk]
+  set_propagated_clock [get_pins u_tile/clk]
   set_clock_uncertainty -setup $setup_margin [get_clocks clk]
   set_clock_uncertainty -hold  $hold_margin  [get_clocks clk]
 
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */vpe_tile]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */vpe_tile]
 
   set out [open $work_dir/view_$suffix.slack w]
   set report $work_dir/view_$suffix.rpt
@@ -157,7 +168,7 @@ read_spef -path u_tile $spef_file
 
 set boundary [dict create clk [list clk ""]]
 dict for {register info} $registers {
-  set outer [expr {[dict get $info role] eq "launch" ? "$register:QN O" : "$register:D I"}]
+  set outer [string map {/ :} [dict get $info outer]][expr {[dict get $info role] eq "launch" ? " O" : " I"}]
   dict set boundary [dict get $info port] [list [dict get $info net] $outer]
 }
 
@@ -291,7 +302,8 @@ foreach line [split [read [set channel [open $work_dir/annotation_$suffix.rpt]]]
 close $channel
 
 # Nets of a path without parasitics. The top clock reaches the wrapper
-# registers through no wire, by construction.
+# registers, and each launch register its buffer, through no wire, by
+# construction.
 proc bare_nets {end} {
   global unannotated partial
   set found {}
@@ -300,6 +312,7 @@ proc bare_nets {end} {
     set pins [lreverse [lmap pin [$path pins] {get_full_name $pin}]]
     foreach from [lrange $pins 0 end-1] to [lrange $pins 1 end] {
       if {[regexp {^(launch|capture)_[^/]+/CLK$} $to]} continue
+      if {[regexp {^launch_[^/]+/QN$} $from]} continue
       if {[dict exists $unannotated $from] || [dict exists $partial $from,$to]} {
         lappend found "$from -> $to"
       }
@@ -364,11 +377,6 @@ proc shown {value} {
   return [format %9.1f $value]
 }
 
-proc difference {a b} {
-  if {$a eq "" || $b eq ""} { return [format %7s -] }
-  return [format %+7.1f [expr {$a - $b}]]
-}
-
 set detail [open $work_dir/registers_$suffix.txt w]
 puts $detail [format "%-34s %-13s %9s %9s %9s %9s" register group view_setup flat_setup view_hold flat_hold]
 set worst {}
@@ -384,6 +392,18 @@ dict for {register info} $registers {
     if {($view_slack eq "") != ($flat_slack eq "")} {
       lappend failures "$label path at $register ([dict get $info port]) in one run only"
     }
+    if {$view_slack ne "" && $flat_slack ne ""} {
+      # most optimistic and most pessimistic register of the group
+      set kinder [expr {$view_slack - $flat_slack}]
+      foreach key [list $group,most,$label $group,least,$label] pick {max min} {
+        set kept [expr {[dict exists $worst $key] ? [dict get $worst $key] : $kinder}]
+        dict set worst $key [tcl::mathfunc::$pick $kinder $kept]
+      }
+      if {$kinder > $optimism_limit} {
+        lappend failures [format "view is %.1f ps kinder on %s at %s (%s): view %.1f ps, flat %.1f ps" \
+                            $kinder $label $register [dict get $info port] $view_slack $flat_slack]
+      }
+    }
   }
   set view_hold [dict get $view $register hold]
   set flat_hold [dict get $flat $register hold]
@@ -397,15 +417,25 @@ dict for {register info} $registers {
 }
 close $detail
 
+proc lookup {key} {
+  global worst
+  return [expr {[dict exists $worst $key] ? [dict get $worst $key] : ""}]
+}
+
+proc signed {value} {
+  if {$value eq ""} { return [format %7s -] }
+  return [format %+7.1f $value]
+}
+
 puts ""
-puts [format "view_check %s: slack in ps, difference view minus flat" $corner]
-puts [format "%-13s %9s %9s %7s   %9s %9s %7s" group view_setup flat_setup diff view_hold flat_hold diff]
+puts [format "view_check %s: slack in ps; view minus flat over the group's registers, most and least" $corner]
+puts [format "%-13s %9s %9s %7s %7s   %9s %9s %7s %7s" group view_setup flat_setup most least view_hold flat_hold most least]
 foreach group $groups {
   set row {}
   foreach label {setup hold} {
-    set view_slack [expr {[dict exists $worst $group,view,$label] ? [dict get $worst $group,view,$label] : ""}]
-    set flat_slack [expr {[dict exists $worst $group,flat,$label] ? [dict get $worst $group,flat,$label] : ""}]
-    lappend row "[shown $view_slack] [shown $flat_slack] [difference $view_slack $flat_slack]"
+    set view_slack [lookup $group,view,$label]
+    set flat_slack [lookup $group,flat,$label]
+    lappend row "[shown $view_slack] [shown $flat_slack] [signed [lookup $group,most,$label]] [signed [lookup $group,least,$label]]"
     if {$view_slack eq "" || $flat_slack eq ""} { lappend failures "no $label path in port group $group" }
   }
   puts [format "%-13s %s   %s" $group {*}$row]

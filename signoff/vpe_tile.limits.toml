@@ -6,11 +6,9 @@ cells = 100000                      # ceiling: twice the planned 50,000
 [limits]
 ir_drop_pct = 2.0
 
-# The macro's Liberty view carries 1.345 pJ on each clock edge (2.3 mW at
-# 850 MHz), above the 2.0 mW a macro at full rate of the specification, and
-# the power check adds this figure to the Liberty's.
-[power]
-macro_mw.fakeram_256x64 = 0.0
+# No macro figure is added to the power check: the macro's Liberty view
+# already draws about 2.4 mW a macro on the workload at 850 MHz, above the
+# 2.0 mW a macro at full rate that the IR drop limit assumes.
 
 [routing]
 top_layer = "M7"

@@ -8,7 +8,48 @@ module vpe_view_top (
   output [36:0]  sample
 );
 
-  // launch registers
+  // launch registers, each driving its tile input through the driving cell
+  // of the tile's constraints
+  wire q_rst_n,
+       q_issue_valid,
+       q_issue_bundle_63,
+       q_issue_bundle_7,
+       q_barrier_release,
+       q_row_in_valid,
+       q_row_in_hops_2,
+       q_row_in_got_0,
+       q_row_in_resv,
+       q_row_in_data_127,
+       q_row_in_data_0,
+       q_row_wrap_in_valid,
+       q_row_wrap_in_hops_2,
+       q_row_wrap_in_got_0,
+       q_row_wrap_in_resv,
+       q_row_wrap_in_data_127,
+       q_row_wrap_in_data_0,
+       q_col_in_valid,
+       q_col_in_hops_2,
+       q_col_in_got_0,
+       q_col_in_resv,
+       q_col_in_data_127,
+       q_col_in_data_0,
+       q_col_wrap_in_valid,
+       q_col_wrap_in_hops_2,
+       q_col_wrap_in_got_0,
+       q_col_wrap_in_resv,
+       q_col_wrap_in_data_127,
+       q_col_wrap_in_data_0,
+       q_net_in_valid,
+       q_net_in_kind_0,
+       q_net_in_addr_19,
+       q_net_in_data_127,
+       q_net_in_data_0,
+       q_net_out_ready,
+       q_net_out_rsp_ready,
+       q_ret_in_data_255,
+       q_ret_in_data_0,
+       q_ret_in_side_31,
+       q_ret_in_side_0;
   wire rst_n, issue_valid, issue_bundle_63, issue_bundle_7,
        barrier_release, row_in_valid, row_in_hops_2, row_in_got_0,
        row_in_resv, row_in_data_127, row_in_data_0, row_wrap_in_valid,
@@ -20,46 +61,87 @@ module vpe_view_top (
        net_in_data_127, net_in_data_0, net_out_ready, net_out_rsp_ready,
        ret_in_data_255, ret_in_data_0, ret_in_side_31, ret_in_side_0;
 
-  DFFHQNx1_ASAP7_75t_L launch_rst_n (.CLK(clk), .D(stimulus[0]), .QN(rst_n));
-  DFFHQNx1_ASAP7_75t_L launch_issue_valid (.CLK(clk), .D(stimulus[1]), .QN(issue_valid));
-  DFFHQNx1_ASAP7_75t_L launch_issue_bundle_63 (.CLK(clk), .D(stimulus[2]), .QN(issue_bundle_63));
-  DFFHQNx1_ASAP7_75t_L launch_issue_bundle_7 (.CLK(clk), .D(stimulus[3]), .QN(issue_bundle_7));
-  DFFHQNx1_ASAP7_75t_L launch_barrier_release (.CLK(clk), .D(stimulus[4]), .QN(barrier_release));
-  DFFHQNx1_ASAP7_75t_L launch_row_in_valid (.CLK(clk), .D(stimulus[5]), .QN(row_in_valid));
-  DFFHQNx1_ASAP7_75t_L launch_row_in_hops_2 (.CLK(clk), .D(stimulus[6]), .QN(row_in_hops_2));
-  DFFHQNx1_ASAP7_75t_L launch_row_in_got_0 (.CLK(clk), .D(stimulus[7]), .QN(row_in_got_0));
-  DFFHQNx1_ASAP7_75t_L launch_row_in_resv (.CLK(clk), .D(stimulus[8]), .QN(row_in_resv));
-  DFFHQNx1_ASAP7_75t_L launch_row_in_data_127 (.CLK(clk), .D(stimulus[9]), .QN(row_in_data_127));
-  DFFHQNx1_ASAP7_75t_L launch_row_in_data_0 (.CLK(clk), .D(stimulus[10]), .QN(row_in_data_0));
-  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_valid (.CLK(clk), .D(stimulus[11]), .QN(row_wrap_in_valid));
-  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_hops_2 (.CLK(clk), .D(stimulus[12]), .QN(row_wrap_in_hops_2));
-  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_got_0 (.CLK(clk), .D(stimulus[13]), .QN(row_wrap_in_got_0));
-  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_resv (.CLK(clk), .D(stimulus[14]), .QN(row_wrap_in_resv));
-  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_data_127 (.CLK(clk), .D(stimulus[15]), .QN(row_wrap_in_data_127));
-  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_data_0 (.CLK(clk), .D(stimulus[16]), .QN(row_wrap_in_data_0));
-  DFFHQNx1_ASAP7_75t_L launch_col_in_valid (.CLK(clk), .D(stimulus[17]), .QN(col_in_valid));
-  DFFHQNx1_ASAP7_75t_L launch_col_in_hops_2 (.CLK(clk), .D(stimulus[18]), .QN(col_in_hops_2));
-  DFFHQNx1_ASAP7_75t_L launch_col_in_got_0 (.CLK(clk), .D(stimulus[19]), .QN(col_in_got_0));
-  DFFHQNx1_ASAP7_75t_L launch_col_in_resv (.CLK(clk), .D(stimulus[20]), .QN(col_in_resv));
-  DFFHQNx1_ASAP7_75t_L launch_col_in_data_127 (.CLK(clk), .D(stimulus[21]), .QN(col_in_data_127));
-  DFFHQNx1_ASAP7_75t_L launch_col_in_data_0 (.CLK(clk), .D(stimulus[22]), .QN(col_in_data_0));
-  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_valid (.CLK(clk), .D(stimulus[23]), .QN(col_wrap_in_valid));
-  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_hops_2 (.CLK(clk), .D(stimulus[24]), .QN(col_wrap_in_hops_2));
-  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_got_0 (.CLK(clk), .D(stimulus[25]), .QN(col_wrap_in_got_0));
-  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_resv (.CLK(clk), .D(stimulus[26]), .QN(col_wrap_in_resv));
-  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_data_127 (.CLK(clk), .D(stimulus[27]), .QN(col_wrap_in_data_127));
-  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_data_0 (.CLK(clk), .D(stimulus[28]), .QN(col_wrap_in_data_0));
-  DFFHQNx1_ASAP7_75t_L launch_net_in_valid (.CLK(clk), .D(stimulus[29]), .QN(net_in_valid));
-  DFFHQNx1_ASAP7_75t_L launch_net_in_kind_0 (.CLK(clk), .D(stimulus[30]), .QN(net_in_kind_0));
-  DFFHQNx1_ASAP7_75t_L launch_net_in_addr_19 (.CLK(clk), .D(stimulus[31]), .QN(net_in_addr_19));
-  DFFHQNx1_ASAP7_75t_L launch_net_in_data_127 (.CLK(clk), .D(stimulus[32]), .QN(net_in_data_127));
-  DFFHQNx1_ASAP7_75t_L launch_net_in_data_0 (.CLK(clk), .D(stimulus[33]), .QN(net_in_data_0));
-  DFFHQNx1_ASAP7_75t_L launch_net_out_ready (.CLK(clk), .D(stimulus[34]), .QN(net_out_ready));
-  DFFHQNx1_ASAP7_75t_L launch_net_out_rsp_ready (.CLK(clk), .D(stimulus[35]), .QN(net_out_rsp_ready));
-  DFFHQNx1_ASAP7_75t_L launch_ret_in_data_255 (.CLK(clk), .D(stimulus[36]), .QN(ret_in_data_255));
-  DFFHQNx1_ASAP7_75t_L launch_ret_in_data_0 (.CLK(clk), .D(stimulus[37]), .QN(ret_in_data_0));
-  DFFHQNx1_ASAP7_75t_L launch_ret_in_side_31 (.CLK(clk), .D(stimulus[38]), .QN(ret_in_side_31));
-  DFFHQNx1_ASAP7_75t_L launch_ret_in_side_0 (.CLK(clk), .D(stimulus[39]), .QN(ret_in_side_0));
+  DFFHQNx1_ASAP7_75t_L launch_rst_n (.CLK(clk), .D(stimulus[0]), .QN(q_rst_n));
+
+  BUFx4_ASAP7_75t_R drive_rst_n (.A(q_rst_n), .Y(rst_n));
+  DFFHQNx1_ASAP7_75t_L launch_issue_valid (.CLK(clk), .D(stimulus[1]), .QN(q_issue_valid));
+  BUFx4_ASAP7_75t_R drive_issue_valid (.A(q_issue_valid), .Y(issue_valid));
+  DFFHQNx1_ASAP7_75t_L launch_issue_bundle_63 (.CLK(clk), .D(stimulus[2]), .QN(q_issue_bundle_63));
+  BUFx4_ASAP7_75t_R drive_issue_bundle_63 (.A(q_issue_bundle_63), .Y(issue_bundle_63));
+  DFFHQNx1_ASAP7_75t_L launch_issue_bundle_7 (.CLK(clk), .D(stimulus[3]), .QN(q_issue_bundle_7));
+  BUFx4_ASAP7_75t_R drive_issue_bundle_7 (.A(q_issue_bundle_7), .Y(issue_bundle_7));
+  DFFHQNx1_ASAP7_75t_L launch_barrier_release (.CLK(clk), .D(stimulus[4]), .QN(q_barrier_release));
+  BUFx4_ASAP7_75t_R drive_barrier_release (.A(q_barrier_release), .Y(barrier_release));
+  DFFHQNx1_ASAP7_75t_L launch_row_in_valid (.CLK(clk), .D(stimulus[5]), .QN(q_row_in_valid));
+  BUFx4_ASAP7_75t_R drive_row_in_valid (.A(q_row_in_valid), .Y(row_in_valid));
+  DFFHQNx1_ASAP7_75t_L launch_row_in_hops_2 (.CLK(clk), .D(stimulus[6]), .QN(q_row_in_hops_2));
+  BUFx4_ASAP7_75t_R drive_row_in_hops_2 (.A(q_row_in_hops_2), .Y(row_in_hops_2));
+  DFFHQNx1_ASAP7_75t_L launch_row_in_got_0 (.CLK(clk), .D(stimulus[7]), .QN(q_row_in_got_0));
+  BUFx4_ASAP7_75t_R drive_row_in_got_0 (.A(q_row_in_got_0), .Y(row_in_got_0));
+  DFFHQNx1_ASAP7_75t_L launch_row_in_resv (.CLK(clk), .D(stimulus[8]), .QN(q_row_in_resv));
+  BUFx4_ASAP7_75t_R drive_row_in_resv (.A(q_row_in_resv), .Y(row_in_resv));
+  DFFHQNx1_ASAP7_75t_L launch_row_in_data_127 (.CLK(clk), .D(stimulus[9]), .QN(q_row_in_data_127));
+  BUFx4_ASAP7_75t_R drive_row_in_data_127 (.A(q_row_in_data_127), .Y(row_in_data_127));
+  DFFHQNx1_ASAP7_75t_L launch_row_in_data_0 (.CLK(clk), .D(stimulus[10]), .QN(q_row_in_data_0));
+  BUFx4_ASAP7_75t_R drive_row_in_data_0 (.A(q_row_in_data_0), .Y(row_in_data_0));
+  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_valid (.CLK(clk), .D(stimulus[11]), .QN(q_row_wrap_in_valid));
+  BUFx4_ASAP7_75t_R drive_row_wrap_in_valid (.A(q_row_wrap_in_valid), .Y(row_wrap_in_valid));
+  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_hops_2 (.CLK(clk), .D(stimulus[12]), .QN(q_row_wrap_in_hops_2));
+  BUFx4_ASAP7_75t_R drive_row_wrap_in_hops_2 (.A(q_row_wrap_in_hops_2), .Y(row_wrap_in_hops_2));
+  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_got_0 (.CLK(clk), .D(stimulus[13]), .QN(q_row_wrap_in_got_0));
+  BUFx4_ASAP7_75t_R drive_row_wrap_in_got_0 (.A(q_row_wrap_in_got_0), .Y(row_wrap_in_got_0));
+  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_resv (.CLK(clk), .D(stimulus[14]), .QN(q_row_wrap_in_resv));
+  BUFx4_ASAP7_75t_R drive_row_wrap_in_resv (.A(q_row_wrap_in_resv), .Y(row_wrap_in_resv));
+  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_data_127 (.CLK(clk), .D(stimulus[15]), .QN(q_row_wrap_in_data_127));
+  BUFx4_ASAP7_75t_R drive_row_wrap_in_data_127 (.A(q_row_wrap_in_data_127), .Y(row_wrap_in_data_127));
+  DFFHQNx1_ASAP7_75t_L launch_row_wrap_in_data_0 (.CLK(clk), .D(stimulus[16]), .QN(q_row_wrap_in_data_0));
+  BUFx4_ASAP7_75t_R drive_row_wrap_in_data_0 (.A(q_row_wrap_in_data_0), .Y(row_wrap_in_data_0));
+  DFFHQNx1_ASAP7_75t_L launch_col_in_valid (.CLK(clk), .D(stimulus[17]), .QN(q_col_in_valid));
+  BUFx4_ASAP7_75t_R drive_col_in_valid (.A(q_col_in_valid), .Y(col_in_valid));
+  DFFHQNx1_ASAP7_75t_L launch_col_in_hops_2 (.CLK(clk), .D(stimulus[18]), .QN(q_col_in_hops_2));
+  BUFx4_ASAP7_75t_R drive_col_in_hops_2 (.A(q_col_in_hops_2), .Y(col_in_hops_2));
+  DFFHQNx1_ASAP7_75t_L launch_col_in_got_0 (.CLK(clk), .D(stimulus[19]), .QN(q_col_in_got_0));
+  BUFx4_ASAP7_75t_R drive_col_in_got_0 (.A(q_col_in_got_0), .Y(col_in_got_0));
+  DFFHQNx1_ASAP7_75t_L launch_col_in_resv (.CLK(clk), .D(stimulus[20]), .QN(q_col_in_resv));
+  BUFx4_ASAP7_75t_R drive_col_in_resv (.A(q_col_in_resv), .Y(col_in_resv));
+  DFFHQNx1_ASAP7_75t_L launch_col_in_data_127 (.CLK(clk), .D(stimulus[21]), .QN(q_col_in_data_127));
+  BUFx4_ASAP7_75t_R drive_col_in_data_127 (.A(q_col_in_data_127), .Y(col_in_data_127));
+  DFFHQNx1_ASAP7_75t_L launch_col_in_data_0 (.CLK(clk), .D(stimulus[22]), .QN(q_col_in_data_0));
+  BUFx4_ASAP7_75t_R drive_col_in_data_0 (.A(q_col_in_data_0), .Y(col_in_data_0));
+  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_valid (.CLK(clk), .D(stimulus[23]), .QN(q_col_wrap_in_valid));
+  BUFx4_ASAP7_75t_R drive_col_wrap_in_valid (.A(q_col_wrap_in_valid), .Y(col_wrap_in_valid));
+  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_hops_2 (.CLK(clk), .D(stimulus[24]), .QN(q_col_wrap_in_hops_2));
+  BUFx4_ASAP7_75t_R drive_col_wrap_in_hops_2 (.A(q_col_wrap_in_hops_2), .Y(col_wrap_in_hops_2));
+  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_got_0 (.CLK(clk), .D(stimulus[25]), .QN(q_col_wrap_in_got_0));
+  BUFx4_ASAP7_75t_R drive_col_wrap_in_got_0 (.A(q_col_wrap_in_got_0), .Y(col_wrap_in_got_0));
+  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_resv (.CLK(clk), .D(stimulus[26]), .QN(q_col_wrap_in_resv));
+  BUFx4_ASAP7_75t_R drive_col_wrap_in_resv (.A(q_col_wrap_in_resv), .Y(col_wrap_in_resv));
+  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_data_127 (.CLK(clk), .D(stimulus[27]), .QN(q_col_wrap_in_data_127));
+  BUFx4_ASAP7_75t_R drive_col_wrap_in_data_127 (.A(q_col_wrap_in_data_127), .Y(col_wrap_in_data_127));
+  DFFHQNx1_ASAP7_75t_L launch_col_wrap_in_data_0 (.CLK(clk), .D(stimulus[28]), .QN(q_col_wrap_in_data_0));
+  BUFx4_ASAP7_75t_R drive_col_wrap_in_data_0 (.A(q_col_wrap_in_data_0), .Y(col_wrap_in_data_0));
+  DFFHQNx1_ASAP7_75t_L launch_net_in_valid (.CLK(clk), .D(stimulus[29]), .QN(q_net_in_valid));
+  BUFx4_ASAP7_75t_R drive_net_in_valid (.A(q_net_in_valid), .Y(net_in_valid));
+  DFFHQNx1_ASAP7_75t_L launch_net_in_kind_0 (.CLK(clk), .D(stimulus[30]), .QN(q_net_in_kind_0));
+  BUFx4_ASAP7_75t_R drive_net_in_kind_0 (.A(q_net_in_kind_0), .Y(net_in_kind_0));
+  DFFHQNx1_ASAP7_75t_L launch_net_in_addr_19 (.CLK(clk), .D(stimulus[31]), .QN(q_net_in_addr_19));
+  BUFx4_ASAP7_75t_R drive_net_in_addr_19 (.A(q_net_in_addr_19), .Y(net_in_addr_19));
+  DFFHQNx1_ASAP7_75t_L launch_net_in_data_127 (.CLK(clk), .D(stimulus[32]), .QN(q_net_in_data_127));
+  BUFx4_ASAP7_75t_R drive_net_in_data_127 (.A(q_net_in_data_127), .Y(net_in_data_127));
+  DFFHQNx1_ASAP7_75t_L launch_net_in_data_0 (.CLK(clk), .D(stimulus[33]), .QN(q_net_in_data_0));
+  BUFx4_ASAP7_75t_R drive_net_in_data_0 (.A(q_net_in_data_0), .Y(net_in_data_0));
+  DFFHQNx1_ASAP7_75t_L launch_net_out_ready (.CLK(clk), .D(stimulus[34]), .QN(q_net_out_ready));
+  BUFx4_ASAP7_75t_R drive_net_out_ready (.A(q_net_out_ready), .Y(net_out_ready));
+  DFFHQNx1_ASAP7_75t_L launch_net_out_rsp_ready (.CLK(clk), .D(stimulus[35]), .QN(q_net_out_rsp_ready));
+  BUFx4_ASAP7_75t_R drive_net_out_rsp_ready (.A(q_net_out_rsp_ready), .Y(net_out_rsp_ready));
+  DFFHQNx1_ASAP7_75t_L launch_ret_in_data_255 (.CLK(clk), .D(stimulus[36]), .QN(q_ret_in_data_255));
+  BUFx4_ASAP7_75t_R drive_ret_in_data_255 (.A(q_ret_in_data_255), .Y(ret_in_data_255));
+  DFFHQNx1_ASAP7_75t_L launch_ret_in_data_0 (.CLK(clk), .D(stimulus[37]), .QN(q_ret_in_data_0));
+  BUFx4_ASAP7_75t_R drive_ret_in_data_0 (.A(q_ret_in_data_0), .Y(ret_in_data_0));
+  DFFHQNx1_ASAP7_75t_L launch_ret_in_side_31 (.CLK(clk), .D(stimulus[38]), .QN(q_ret_in_side_31));
+  BUFx4_ASAP7_75t_R drive_ret_in_side_31 (.A(q_ret_in_side_31), .Y(ret_in_side_31));
+  DFFHQNx1_ASAP7_75t_L launch_ret_in_side_0 (.CLK(clk), .D(stimulus[39]), .QN(q_ret_in_side_0));
+  BUFx4_ASAP7_75t_R drive_ret_in_side_0 (.A(q_ret_in_side_0), .Y(ret_in_side_0));
 
   // tile outputs
   wire issue_ready;
