@@ -98,10 +98,13 @@ R2   the late change's configuration cannot    high     shared entries in       
 R3   the bank-select XOR costs more than the   high     flow-mode max delay 80 ps under the period   bank-select slack of run 9 before and
      62.5 ps left on the DMA bank decode                on the bank-select paths of both ports       after ``make eco`` (``runs/late_change.rst``)
 R4   the tile side is not a whole number of    high     M9 straps of each net every 10.8 um, no      ``signoff run --only ir`` at offsets none,
-     bump pitches, so some tiles see bumps              bump moved, worst offset in the sign-off     quarter, half and three quarters
-     over the other rail's straps                       bump file                                    (``runs/grid_offsets.rst``)
-R5   the drop counted each macro at 4.3 mW     high     no macro power added to the Liberty's        sign-off power and ir of the run of record
-     (Liberty 2.3 mW plus 2.0 mW added)                 1.345 pJ a clock edge
+     bump pitches, so some tiles see bumps              bump moved, worst offset in the sign-off     quarter, half and three quarters, and half
+     over the other rail's straps                       bump file                                    in x or y alone, on run 8 and on run 9
+                                                                                                     (``runs/grid_offsets.rst``)
+R5   the drop counted each macro at 4.3 mW     high     no macro power added to the Liberty's        sign-off power and ir of the runs of record
+     (Liberty 2.3 mW plus 2.0 mW added)                 1.345 pJ a clock edge; the limits now give   (``build/signoff/record13``: 71.60 mW,
+                                                        no macro figure at all                       1.143% VDD; ``build/signoff/eco_record13``:
+                                                                                                     71.60 mW, 1.143% VDD), both SIGNOFF PASS
 ==== ========================================= ======== ============================================ ==========================================
 
 The plan for closure named six classes of miss in run 8, each fixed at its
@@ -126,3 +129,23 @@ C6   bench neighbours reserved during a        neighbour model follows interface
      second lap, tap lines 147-148 never       directed disabled-receiver case, named       +test=dma, coverage of
      reached, counterexamples without cases    cases D1, D2 and R1 to R3                    ``rtl/vpe_ring_tap.sv``
 ==== ========================================= ============================================ ==========================================
+
+5 Finding on the hand-off views
+===============================
+
+The read-back of the views against flat timing of the same port paths
+(``make view-check``) found the models optimistic. The finding is listed
+below.
+
+==== ========================================= ======== ============================================ ==========================================
+id   failing case                              severity fix                                          covered by
+==== ========================================= ======== ============================================ ==========================================
+V1   a top timing its port paths on the tile's high     an early and a late library for each         ``make view-check`` and ``make
+     models passed paths that fail flat: up to          corner, arcs from the tile's derated timing  eco-view-check`` at SS, TT and FF: at most
+     132 ps kind on setup and 109 ps on hold,           against the clock at the pin, one clock      8.4 ps kinder than flat on setup and 6.3 ps
+     since the model held one set of late arcs          tree path that every arc adds back, input    on hold, failing over 10 ps;
+     without derates, and an ideal latency at           edge budget as max_transition; the top       ``make view-check-selftest`` fails on the
+     the pin was taken less the model's clock           reads them with read_liberty -min and -max   former model (``doc/handoff.rst``)
+     tree path                                          and a propagated clock at the pin
+==== ========================================= ======== ============================================ ==========================================
+

@@ -11,51 +11,111 @@ vpe_tile hand-off views
 
 Two databases are handed off: the tile of record (run 9, ``build/pnr``)
 and the late change of the bank select built on it (``build/eco/pnr``).
-Neither is signed off while the power and IR drop checks stay open
-(README section 2).
 ``make views`` writes the tile's views to ``build/views`` and
 ``make eco-views`` those of the late change to ``build/eco/views``, with the
-same file names. Each timing model comes from an OpenROAD session that
-loads only its own corner's Liberty, since a session with several corners
-gives the fast model the slow corner's clock-to-output. The views are
-listed below.
+same file names. Each corner's timing models come from an OpenROAD session
+that loads only its own corner's Liberty, since a session with several
+corners gives the fast model the slow corner's clock-to-output. The views
+are listed below.
 
-============================== =============================================
-view                           contents
-============================== =============================================
-``vpe_tile.gds``               the final layout with fill; the SRAM macros
-                               are empty cells (the kit has no layout)
-``vpe_tile.lef``               abstract: outline, pins, obstructions of M1
-                               to M7, supply pins on the M9 straps
-``vpe_tile_ss.lib``            timing model at SS, 0.63 V, 100 C
-``vpe_tile_tt.lib``            timing model at TT, 0.70 V, 25 C
-``vpe_tile_ff.lib``            timing model at FF, 0.77 V, 0 C
-``vpe_tile.v``                 netlist of the final database
-``vpe_tile_ss.spef``           extracted parasitics of the SS session
-``vpe_tile_tt.spef``           extracted parasitics of the TT session
-``vpe_tile_ff.spef``           extracted parasitics of the FF session
-``vpe_tile_func.sdc``          constraints of the functional mode
-``vpe_tile_shift.sdc``         constraints of the scan shift mode
-============================== =============================================
+================================ =============================================
+view                             contents
+================================ =============================================
+``vpe_tile.gds``                 the final layout with fill; the SRAM macros
+                                 are empty cells (the kit has no layout)
+``vpe_tile.lef``                 abstract: outline, pins, obstructions of M1
+                                 to M7, supply pins on the M9 straps
+``vpe_tile_ss_late.lib``         late timing model at SS, 0.63 V, 100 C
+``vpe_tile_ss_early.lib``        early timing model at SS
+``vpe_tile_tt_late.lib``         late timing model at TT, 0.70 V, 25 C
+``vpe_tile_tt_early.lib``        early timing model at TT
+``vpe_tile_ff_late.lib``         late timing model at FF, 0.77 V, 0 C
+``vpe_tile_ff_early.lib``        early timing model at FF
+``vpe_tile.v``                   netlist of the final database
+``vpe_tile_ss.spef``             extracted parasitics of the SS session
+``vpe_tile_tt.spef``             extracted parasitics of the TT session
+``vpe_tile_ff.spef``             extracted parasitics of the FF session
+``vpe_tile_func.sdc``            constraints of the functional mode
+``vpe_tile_shift.sdc``           constraints of the scan shift mode
+================================ =============================================
 
 ASAP7 has one set of RC rules, so the three SPEF files hold the same
 parasitics, as sign-off's own extraction does at its three corners. They
 carry the platform's via resistances, which the technology LEF lacks. The
 SDC of each mode is written by an SS session after the SPEF is read, so its
 port budgets are numbers counted from the extracted mean clock arrival, and
-it keeps the driving cells that sign-off uses. The timing models are
-written from the functional mode's constraints with the driving cell
-removed (the model would otherwise count it into every arc, the clock's
-included) and ideal drive on the inputs.
+it keeps the driving cells that sign-off uses.
 
-2 What the views assume
+2 Timing models
+===============
+
+2.1 How they are made
+---------------------
+
+``flow/scripts/views.tcl`` times the routed tile at one corner with the
+functional mode's constraints, its derates included (0.95 early and 1.05
+late on cells and nets, 0.90 and 1.10 on the SRAM macros), and without the
+driving cell, the output load and the port budgets. Each input arrives at
+time 0 and each output is required at time 0 and at one period, against
+the clock edge at the ``clk`` pin, with no uncertainty. The slack at each
+port then gives its arcs:
+
+- an input's setup arc is the period less its setup slack, and its hold arc
+  its hold slack negated, for a rising and for a falling input;
+- an output's late clock-to-output arc is the period less its setup slack,
+  and its early arc its hold slack, at no external load.
+
+OpenSTA's ``write_timing_model`` gives the frame of both libraries: the
+ports, their capacitances, and each output's table along the load axis of
+its driving cell. Its own arcs are replaced, since it sets the derates
+aside and keeps one set of late arcs for both checks. Each output's table
+keeps the frame's load term, scaled by the late or early derate, on top of
+the derated arrival at no external load.
+
+The slower the edge at a data input, the slower the first gate inside the
+tile. The late arcs are timed with an input transition of 80, 55 and 40 ps
+at SS, TT and FF, above the 78, 50 and 34 ps that the constraints' driving
+cell (BUFx4_ASAP7_75t_R) gives into the tile's largest input load, and the
+early arcs with a sharp edge. Each data input of both libraries carries
+that figure as its ``max_transition``, so the top's slew check holds its
+drivers to it.
+
+OpenSTA subtracts a model's clock tree path from the clock's arrival at the
+model's clock pin on every arc, with an ideal and with a propagated clock,
+and a tree builder balances the pin by it. Both libraries give one clock
+tree path, the tile's mean register arrival at that corner (the table in
+section 3), and every arc adds it back, so that each arc counts from the
+clock at the ``clk`` pin.
+
+2.2 How the top reads them
+--------------------------
+
+The top reads, for each corner in a session of its own::
+
+  read_liberty -max vpe_tile_ss_late.lib
+  read_liberty -min vpe_tile_ss_early.lib
+
+and times the tile's ``clk`` pin with its propagated clock. The models
+carry the tile's derates, so the top derates its own cells only, and sets
+the tile's to 1.0::
+
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */vpe_tile]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */vpe_tile]
+
+The top's drivers of the tile's data inputs must keep their edge at the pin
+within the ``max_transition`` of the models (80, 55 and 40 ps). With an
+ideal clock, the latency set at the tile's pin is taken as that of the
+tile's registers, as OpenSTA does for a model with a clock tree path; a top
+signs off with the propagated clock only.
+
+3 What the views assume
 =======================
 
 Port budgets are input and output delays against the mean clock arrival at
 the tile's registers (specification section 8.1). The top must deliver the
 clock so that its registers at the tile's ports see the tile's mean
-register arrival, which is given below from the view check of each
-database (section 3).
+register arrival, which is given below from the view session of each
+database and is also each model's clock tree path.
 
 ============== ============ ============ ============
 database       SS ps        TT ps        FF ps
@@ -73,36 +133,55 @@ so the two databases abut alike.
 The SRAM macro has a typical view only, so every path through a macro, the
 macro part of power and the drop over the macro rows are estimates. The
 grid was judged against the chip's bump array on a 50 um pitch for each
-rail at offsets of none, a quarter, a half and three quarters of a pitch
-(``runs/grid_offsets.rst``); a tile at any place in a row sees one of
-these.
+rail at offsets of none, a quarter, a half and three quarters of a pitch,
+and half a pitch in x or y alone (``runs/grid_offsets.rst``); a tile at any
+place in a row sees one of these, and sign-off judges the worst of them.
 
-3 Read-back
+4 Read-back
 ===========
 
 ``make view-check`` and ``make eco-view-check`` read the views back as a
 level above would: a small top (``tests/cases/view_wrapper.v``) registers
-every port group of the tile, and ``scripts/view_check.tcl`` times it once
-with the tile's Liberty model and once flat, with the tile's netlist and
-SPEF, at SS, TT and FF. The check fails when the model hides a hold miss (a
-model hold slack more than 5 ps better than a flat one under 20 ps) and on
-any path that is unconstrained, unannotated or missing. Its results at
-commit ac348f1 (``build/view_check`` and ``build/eco/view_check``), as
-the spread over port groups and corners, are below.
+every port group of the tile, each launch register driving its tile input
+through the constraints' driving cell, and ``scripts/view_check.tcl`` times
+it once with the tile's early and late models, read as in section 2.2, and
+once flat, with the tile's netlist and SPEF and the tile's derates, at SS,
+TT and FF. In both sessions the wrapper's registers stand at the tile's
+mean register arrival and the tile's clock pin at time 0. The check fails
+where a model is more than 10 ps kinder than flat on any setup or hold path
+of any port group, where it hides a hold miss (a model hold slack more than
+5 ps better than a flat one under 20 ps), and on any path that is
+unconstrained, unannotated or missing in either session. ``make
+view-check-selftest`` runs it at SS on the frame that
+``write_timing_model`` alone gives, the model that the views were before
+(one set of late arcs without derates, for both checks), and sees it fail
+(77 findings).
 
-============== ========== ================== ================== ========================
-database       verdict    setup optimism ps  hold optimism ps   least flat hold at FF
-============== ========== ================== ================== ========================
-tile (run 9)   pass       10 to 132          20 to 109          20.3 (``row_wrap_out``)
-late change    pass       10 to 132          20 to 109          20.3 (``row_wrap_out``)
-============== ========== ================== ================== ========================
+The figures below are the most optimistic and the most pessimistic
+register of any port group, model slack less flat slack, over the three
+corners (``build/view_check`` and ``build/eco/view_check``, views and check
+of commit d3a38c9).
 
-The models are optimistic, most on output hold, since OpenROAD's timing
-model has no early clock-to-output arc and leaves derates out. No view
-hides a hold miss, but a top should close its port paths flat, not on the
-models.
+============== ========== ================== ================== ================== ==================
+database       verdict    setup, most kind   setup, least kind  hold, most kind    hold, least kind
+============== ========== ================== ================== ================== ==================
+tile (run 9)   pass       +8.4 ps (FF,       -386.5 ps (SS,     +6.3 ps (FF,       -44.1 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``col_wrap_out``)  ``row_in``)
+late change    pass       +8.4 ps (FF,       -386.5 ps (SS,     +6.3 ps (FF,       -44.1 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``col_wrap_out``)  ``row_in``)
+============== ========== ================== ================== ================== ==================
 
-4 Rebuilding
+Where the models are kinder, by up to 8.4 ps on output groups, the output
+tables' load and edge terms stand in for the real wire to the pin. Most of
+the pessimism is on input setup, 5 to 24 ps on every input group, from the
+input edge budget against the sharper edge of the wrapper's driver. The few
+hundred picoseconds on some ``row_in``, ``col_in`` and ``net_in``
+registers come from the wrapper, not the models: it ties the other bits of
+each bus low, and flat timing blocks the paths that pass a gate with a
+tied input (``col_in_got[0]`` meets an AND4 with three other ``got``
+bits), which the model, knowing no constants, keeps.
+
+5 Rebuilding
 ============
 
 ``make`` rebuilds the tile's database from a clean checkout, each stage

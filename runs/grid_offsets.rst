@@ -38,7 +38,8 @@ definition), with ``signoff run --only ir``, each offset in a run and an
 output folder of its own. Bumps stand at their array places and are not
 moved. The bump files came from ``scripts/bump_sources.tcl`` with
 ``BUMP_OFFSET``. These runs added 0.001 mW to each macro, because the
-sign-off command stops on the specification's figure of 0 (section 4).
+limits then gave a macro figure of 0, which the sign-off command refused
+(section 5).
 
 3 Results
 =========
@@ -57,20 +58,52 @@ none           0.930%    0.843%    VDD at 121.1, 41.9 um (low macro row)
 0, 0.5         0.837%    0.836%    VDD at 121.1, 41.9 um
 ============== ========= ========= ========================================
 
-The worst case is no offset, 0.93% on VDD, against the 1.6% aimed at for
-room and the 2% limit. Half a pitch in x alone, the worst of the single
-directions, gives 0.92%. The committed ``signoff/vpe_tile.bumps.toml`` is
-the array with no offset, generated from the grid stage of run 9. With the
-grid of run 8, the generator finds the VDD bump at 16.72, 66.72 um over no
-strap of its net and stops, which is the failure that the snapping hid.
+The worst case of run 8's database is no offset, 0.93% on VDD, against the
+1.6% aimed at for room and the 2% limit. Half a pitch in x alone, the worst
+of the single directions, gives 0.92%. With the grid of run 8, the
+generator finds the VDD bump at 16.72, 66.72 um over no strap of its net and
+stops, which is the failure that the snapping hid.
 
-4 What was not judged
+4 Database of record
+====================
+
+The same six offsets were judged again on the database of record (run 9,
+``build/pnr``), with the limits as they now stand: the power check counts
+each macro at its Liberty power alone, with no figure added. Each offset
+ran ``signoff run --only ir`` in an output folder of its own, with a bump
+file from ``scripts/bump_sources.tcl`` at that offset (``BUMP_OFFSET``);
+the row with no offset comes from ``--only power,ir``
+(``build/signoff/pwr13``), which gave 71.60 mW on the workload.
+
+============== ========= ========= ============================================ ==================================
+offset x, y    VDD       VSS       worst places (VDD; VSS)                      run
+============== ========= ========= ============================================ ==================================
+none           1.069%    0.965%    120.6, 166.6 um; 121.0, 37.3 um              ``build/signoff/pwr13``
+0.25, 0.25     1.132%    0.915%    120.6, 166.6 um; 120.7, 171.7 um             ``build/signoff/offset13_0p25_0p25``
+0.5, 0.5       1.106%    0.856%    120.6, 166.6 um; 121.0, 37.3 um              ``build/signoff/offset13_0p5_0p5``
+0.75, 0.75     1.092%    0.935%    120.6, 166.6 um; 120.7, 171.7 um             ``build/signoff/offset13_0p75_0p75``
+0.5, 0         1.143%    0.897%    120.6, 166.6 um; 120.7, 171.7 um             ``build/signoff/offset13_0p5_0``
+0, 0.5         1.135%    1.001%    120.6, 166.6 um; 120.7, 171.7 um             ``build/signoff/offset13_0_0p5``
+============== ========= ========= ============================================ ==================================
+
+The worst is half a pitch in x alone, 1.143% on VDD, against the 2% limit.
+The worst VDD place is the same at every offset, in the band above the high
+macro row, so the array's place moves the figure by 0.07 points only. The
+committed ``signoff/vpe_tile.bumps.toml`` is therefore the array at offset
+0.5, 0, generated from the grid stage of run 9 (``make bumps``, whose
+``BUMP_OFFSET`` now defaults to ``0.5 0``), and ``make check-bumps`` holds
+the file to that array. Both sign-off configurations include it, so the
+late change is judged at the same offset.
+
+These figures are Run 9's database and the workload's activity at TT. The
+macro part rests on the SRAM's typical-only view, so they are estimates.
+
+5 What was not judged
 =====================
 
-The figures rest on run 8's placement and activity and on the macros'
-typical-only view, so they are estimates. The run of record (run 9) is
-judged with the bumps at offset none only. The specification sets the
-macro figure of the power check to 0, and signoff 1.6d refuses that value
-("fakeram_256x64 must be a macro of the layout, with a power above zero"),
-so the power and ir checks of a run with the locked limits cannot run (see
-``signoff/pending``).
+Run 8's figures (section 3) ran before the limits dropped their macro
+figure: the specification then set it to 0, which the sign-off command
+refused ("fakeram_256x64 must be a macro of the layout, with a power above
+zero"), so those runs added 0.001 mW to each macro in its place. The
+limits have since removed the figure. Offsets other than these six were not
+judged.

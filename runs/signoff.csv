@@ -16,6 +16,7 @@ vpe_tile,excepted_endpoints,0
 vpe_tile,exceptions,2
 vpe_tile,hold_slack_ns,0.001664
 vpe_tile,period_ns,1.176
+vpe_tile,power_mw,71.6035
 vpe_tile,setup_slack_ns,0.005341
 vpe_tile,synth_cells,71129
 vpe_tile,timed_endpoints,50168
@@ -37,6 +38,7 @@ vpe_tile_eco,excepted_endpoints,0
 vpe_tile_eco,exceptions,2
 vpe_tile_eco,hold_slack_ns,0.001401
 vpe_tile_eco,period_ns,1.176
+vpe_tile_eco,power_mw,71.5972
 vpe_tile_eco,setup_slack_ns,0.005301
 vpe_tile_eco,synth_cells,70901
 vpe_tile_eco,timed_endpoints,50168
