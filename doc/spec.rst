@@ -400,13 +400,15 @@ With M9 straps every 10.8 um for each net, a 16 um pad covers a whole strap
 of its own net at any offset, and no bump is moved. Each pad feeds every
 strap of its net under it at 2 um steps. ``scripts/bump_sources.tcl`` writes
 the feed points for a given offset and checks a written file against the
-array and the straps. The sign-off file holds the array with no offset,
-which gave the worst drop of the offsets judged (``runs/grid_offsets.rst``).
+array and the straps. The sign-off file holds the array at half a pitch in
+x, which gave the worst drop of the six offsets judged on the database of
+record (``runs/grid_offsets.rst``).
 The limit is 2% for each rail.
 
 The macro's Liberty view carries 1.345 pJ on each clock edge, 2.3 mW at
-850 MHz, which covers the 2.0 mW a macro that the requirements assume, so
-the power check adds nothing to it. Power and drop over the macros rest on
+850 MHz (about 2.4 mW on the workload), which covers the 2.0 mW a macro
+that the requirements assume, so the limits give the power check no macro
+figure and it counts each macro at its Liberty power alone. Power and drop over the macros rest on
 that typical-only view and are estimates.
 
 8 Budgets

@@ -73,7 +73,8 @@ record                            decision
 ``run7_routed_eco.rst``           ECO on extracted parasitics, one corner a session
 ``run8_signoff.rst``              second ECO round and the first complete sign-off
 ``rtl_freeze.rst``                the frozen RTL, its sizes and the one change after
-``grid_offsets.rst``              M8 and M9 grid judged at six bump array offsets
+``grid_offsets.rst``              M8 and M9 grid judged at six bump array offsets,
+                                  on run 8 and on run 9; the worst in sign-off
 ``run9_closure.rst``              the closure build and the sign-off run of record
 ``late_change.rst``               the bank-select change on the routed tile, its
                                   repair sessions and its sign-off
@@ -83,4 +84,9 @@ record                            decision
 ``clean_clone_rebuild.rst``       both databases and both sign-off runs again
                                   from a clean clone, and the stage stamps on a
                                   kept build folder
+``view_models.rst``               early and late timing models from the tile's
+                                  derated timing, and the causes of the former
+                                  models' optimism
+``release_1_0.rst``               release 1.0 from a clean clone: both databases,
+                                  sign-off and release runs
 ================================= ==================================================

@@ -22,7 +22,8 @@ thread count.
    of step 1).
 3. ``signoff run signoff/vpe_tile_eco.toml -j 8``, once ``make eco`` had
    ended.
-4. ``make -k eco-checks eco-ir-standin eco-views eco-view-check``, then
+4. ``make -k eco-checks eco-ir-standin eco-views eco-view-check`` (the
+   stand-in target since removed), then
    ``make views``.
 
 Neither configuration was run with ``--release``, which allows nothing
@@ -97,6 +98,11 @@ hand-off views of both databases          Liberty, LEF, netlists and SDCs identi
 The tile's and the late change's databases therefore follow from the
 committed files alone, and the late change's ``[frozen] except`` names the
 same cells in a clean clone.
+
+The power and ir rows stood open in these runs because the limits then
+gave a macro figure of 0, which the sign-off command refused; the figure
+was then removed from the limits, and release 1.0 (``release_1_0.rst``)
+rebuilt both databases from a clean clone again with both checks run.
 
 4 Stage stamps on a kept build folder
 =====================================

@@ -98,7 +98,9 @@ bank-select slack at SS              62.5 ps              117.3 ps
 ==================================== ==================== ====================
 
 Run 8's IR figures carry 2.0 mW added to each macro and bumps moved onto
-straps; run 9's come from the stand-in (section 4).
+straps; run 9's come from the stand-in (section 4), since the limits then
+gave a macro figure of 0, which the sign-off command refused and which was
+then removed from the limits.
 
 4 Sign-off
 ==========
@@ -106,15 +108,21 @@ straps; run 9's come from the stand-in (section 4).
 The run of record (``signoff run signoff/vpe_tile.toml --record``, output
 ``build/signoff/full10``, flow at commit 506a501) ran every check in both
 modes at SS, TT and FF. Its verdict is SIGNOFF OPEN: 26 checks passed, and
-power and ir stand open because signoff 1.6d stops on the specification's
-macro figure of 0 mW::
+power and ir stand open because the limits then gave a macro figure of
+0 mW, which signoff 1.6d refuses::
 
     error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
-``make ir-standin`` runs the same two checks on the same files with
+``make ir-standin`` (a target since removed) ran the same two checks on the same files with
 0.001 mW a macro: 71.62 mW on the workload, and a drop of 1.07% on VDD (at
 120.6, 166.6 um, under the high macro row) and 0.97% on VSS, both under the
-1.6% aimed at. The worst paths of each mode and corner are below, in ns.
+1.6% aimed at. The limits' macro figure of 0 was refused by the sign-off
+command and was then removed from the limits: the record run
+``build/signoff/record13`` (commit d3a38c9) ran power and ir on run 9's
+database with no macro figure and ended SIGNOFF PASS, 71.60 mW and a drop
+of 1.143% on VDD and 0.897% on VSS at the bump array now committed (half a
+pitch in x, ``runs/grid_offsets.rst``). The worst paths of each mode and
+corner are below, in ns.
 
 ====== ====== ============ ============
 mode   corner setup slack  hold slack
