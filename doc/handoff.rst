@@ -9,8 +9,9 @@ vpe_tile hand-off views
 1 Views
 =======
 
-Two databases are handed off: the tile of record (run 9, ``build/pnr``)
-and the late change of the bank select built on it (``build/eco/pnr``).
+Two databases are handed off, both signed off in release 1.0
+(``runs/release_1_0.rst``): the tile of record (run 9, ``build/pnr``) and
+the late change of the bank select built on it (``build/eco/pnr``).
 ``make views`` writes the tile's views to ``build/views`` and
 ``make eco-views`` those of the late change to ``build/eco/views``, with the
 same file names. Each corner's timing models come from an OpenROAD session
@@ -189,7 +190,8 @@ running again only when the content of its inputs changes, and ``make
 views`` its views. ``make eco`` then builds the late change from that
 database and ``make eco-views`` its views. The late change's stages, as
 the flow's, run again only when the content of their inputs changes
-(stamps in ``build/eco/stamps``). From a clean clone at commit c95f465,
-``make`` took 86 minutes on 15 cores and ``make eco`` 51, and both
-databases and their views came out the same as those described here
-(``runs/clean_clone_rebuild.rst``).
+(stamps in ``build/eco/stamps``). From a clean clone of release 1.0
+(commit af65dd7), ``make`` took 63 minutes on 15 cores and ``make eco``
+36, and both databases and all their views came out the same as those
+described here, but for the dates in the GDS and the SPEF
+(``runs/release_1_0.rst``).

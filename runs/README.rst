@@ -48,7 +48,9 @@ the closure plan, through two ECO rounds and a port stage. Run 10 is the
 late change of the bank select, built by ``make eco`` on run 9's database
 as rebuilt at commit 6ea74ba, and signed off as ``vpe_tile_eco``. A clean
 clone at commit c95f465 built runs 9 and 10 again, byte for byte the same
-(``clean_clone_rebuild.rst``).
+(``clean_clone_rebuild.rst``). Release 1.0, a clean clone of commit af65dd7, built
+them again, byte for byte the same, and signed both off with ``--release``
+(``release_1_0.rst``).
 
 2 Records
 =========
