@@ -1,10 +1,11 @@
 # vpe_tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 100000                      # synthesised cells, at most twice the planned 50,000
 
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0                    # the ceiling is cells itself
 
 # No macro figure is added to the power check: the macro's Liberty view
 # already draws about 2.4 mW a macro on the workload at 850 MHz, above the
