@@ -156,3 +156,4 @@ clean:
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include grade_1ghz/grade.mk

@@ -8,15 +8,24 @@ SYNTH_DIR    := build/synth
 PNR_DIR      := build/pnr
 ORFS_RESULTS := $(SYNTH_DIR)/results/asap7/vpe_tile/base
 
+# A speed grade builds with these rules in a folder of its own, with its own
+# synthesis settings and sources, and names its grade to the constraints
+# (grade_1ghz/grade.mk).
+FLOW_CONFIG         ?= flow/config.mk
+SYNTH_SOURCES       ?= $(sort $(wildcard rtl/*.sv)) flow/config.mk
+SYNTH_PREREQUISITES ?=
+VPE_GRADE           ?= 850mhz
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
          WORK_HOME=$(CURDIR)/$(SYNTH_DIR) \
          NUM_CORES=$(FLOW_THREADS)
 
-OPENROAD_STAGE = FLOW_THREADS=$(FLOW_THREADS) PNR_DIR=$(PNR_DIR) SYNTH_DIR=$(SYNTH_DIR) \
-                 openroad -no_init -no_splash -exit
+OPENROAD_STAGE = FLOW_THREADS=$(FLOW_THREADS) PNR_DIR=$(PNR_DIR) SYNTH_DIR=$(SYNTH_DIR) VPE_GRADE=$(VPE_GRADE) \
+                 FLOW_SETTINGS=$(FLOW_SETTINGS) openroad -no_init -no_splash -exit
 
-FLOW_COMMON = flow/scripts/setup.tcl flow/sdc/vpe_tile.sdc
+FLOW_SETTINGS ?=
+FLOW_COMMON   = flow/scripts/setup.tcl flow/sdc/vpe_tile.sdc $(FLOW_SETTINGS)
 
 # Each stage writes its log beside its database and shows the tail on failure.
 define run_stage
@@ -63,9 +72,9 @@ endef
 
 synth: $(SYNTH_DIR)/vpe_tile.v
 
-$(eval $(call stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/sdc/vpe_tile.sdc))
+$(eval $(call stamp,synth,$(SYNTH_SOURCES) flow/sdc/vpe_tile.sdc))
 
-$(SYNTH_DIR)/vpe_tile.v: $(STAMP_DIR)/synth.md5
+$(SYNTH_DIR)/vpe_tile.v: $(STAMP_DIR)/synth.md5 $(SYNTH_PREREQUISITES)
 	@mkdir -p $(SYNTH_DIR)
 	$(ORFS) clean_synth
 	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v

@@ -1,18 +1,6 @@
 # =============================================================================
-# vpe_tile.common.toml : modes, macros, scan and allowances of both layouts
+# vpe_tile.common.toml : macros, scan and allowances of every layout
 # =============================================================================
-
-# =============================================================================
-# Modes
-# =============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["flow/sdc/vpe_tile.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/sdc/vpe_tile.sdc"]
 
 # =============================================================================
 # Macros

@@ -2,7 +2,8 @@
 # vpe_tile.toml : sign-off configuration of the tile
 # =============================================================================
 
-include = ["signoff/vpe_tile.limits.toml", "signoff/vpe_tile.common.toml", "signoff/vpe_tile.bumps.toml"]
+include = ["signoff/vpe_tile.limits.toml", "signoff/vpe_tile.common.toml", "signoff/vpe_tile.modes.toml",
+           "signoff/vpe_tile.bumps.toml"]
 design  = "design.json"
 patience = 4
 

@@ -2,7 +2,8 @@
 # vpe_tile_eco.toml : sign-off of the tile after the bank-select change
 # =============================================================================
 
-include  = ["signoff/vpe_tile.limits.toml", "signoff/vpe_tile.common.toml", "signoff/vpe_tile.bumps.toml"]
+include  = ["signoff/vpe_tile.limits.toml", "signoff/vpe_tile.common.toml", "signoff/vpe_tile.modes.toml",
+            "signoff/vpe_tile.bumps.toml"]
 design   = "$design"
 patience = 4
 

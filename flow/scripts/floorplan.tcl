@@ -44,6 +44,11 @@ set row_height        0.27
 set core_margin       2.16
 set side   [expr {sqrt(($cell_area + $macro_area) / $start_utilization)}]
 set rows   [expr {8 * int(round(($side / $row_height - 4) / 8.0)) + 4}]
+
+# A speed grade keeps the outline of release 1.0, whatever its cell area.
+if {[info exists ::floorplan_rows]} {
+  set rows $::floorplan_rows
+}
 set core   [expr {$rows * $row_height}]
 set die    [expr {$core + 2 * $core_margin}]
 

@@ -33,6 +33,42 @@ report_check_types -max_slew -max_capacitance -violators >> $timing_report
 report_design_area                  >> $timing_report
 
 # =============================================================================
+# Worst slack by path group
+# =============================================================================
+
+# One line a group, worst first within the table's order, so that a grade's
+# gap can be read by stage. A group that matches no path fails the stage.
+set bank_select_ends [get_pins -hierarchical {*u_bank*enable_q*/D *u_store.lsu_bank_m*/D *u_store.dma_bank_m*/D}]
+set macros [get_cells -hierarchical *u_macro]
+set path_groups [list \
+  "E3 align into E4"           [list -to [get_cells u_lane*.e4_*]] \
+  "E4 add, round and write"    [list -from [get_cells u_lane*.e4_*]] \
+  "A, bank select"             [list -to $bank_select_ends] \
+  "A, bank input registers"    [list -to [get_cells -hierarchical *u_bank*]] \
+  "M, SRAM inputs"             [list -to $macros] \
+  "X, SRAM read to load/store" [list -from $macros -to [get_cells u_mem_pipe.result_data*]] \
+  "X, SRAM read to DMA"        [list -from $macros -to [get_cells u_memory.u_net.*]] \
+  "barrier release"            [list -from [get_ports barrier_release]] \
+  "ports, inputs"              [list -from [all_inputs -no_clocks]] \
+  "ports, outputs"             [list -to [all_outputs]] \
+  "all"                        {}]
+
+set channel [open $report_dir/path_groups_place.txt w]
+puts $channel [format "%-28s %10s %10s  %s" group "slack ps" "paths < 0" "worst endpoint"]
+foreach {title arguments} $path_groups {
+  set worst [find_timing_paths -path_delay max {*}$arguments]
+  if {![llength $worst]} {
+    error "report_place: group $title matches no path"
+  }
+  set slack    [get_property [lindex $worst 0] slack]
+  set endpoint [get_full_name [get_property [lindex $worst 0] endpoint]]
+  set failing  [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                           -slack_max 0 {*}$arguments]]
+  puts $channel [format "%-28s %10.1f %10d  %s" $title $slack $failing $endpoint]
+}
+close $channel
+
+# =============================================================================
 # Critical groups
 # =============================================================================
 

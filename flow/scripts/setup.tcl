@@ -11,6 +11,11 @@ set report_dir   $pnr_dir/reports
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $report_dir
 
+# A speed grade's own settings, by stage (grade_1ghz/settings.tcl).
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $project_dir/$::env(FLOW_SETTINGS)
+}
+
 # =============================================================================
 # Liberty
 # =============================================================================

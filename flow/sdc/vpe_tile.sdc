@@ -25,10 +25,37 @@ if {$sdc_mode ni {func shift flow}} {
 }
 
 # =============================================================================
+# Grade
+# =============================================================================
+
+# VPE_GRADE selects the 850 MHz tile or the 1.0 GHz grade. An input budget of
+# the grade is the tile's scaled by 1,000/1,176 and rounded up, and an output
+# to a neighbour is the period less 35 ps less that neighbour's input budget.
+# Only the tile's flow keeps a bank-select margin, for its late change.
+if {[info exists ::env(VPE_GRADE)]} {
+  set sdc_grade $::env(VPE_GRADE)
+} elseif {[info exists ::VPE_GRADE]} {
+  set sdc_grade $::VPE_GRADE
+} else {
+  set sdc_grade 850mhz
+}
+
+#             period  ring in  ring out  return in  return out  network  control  issue  bank margin
+set grades {
+  850mhz  {   1176    420      721       470        671         530      590      640    80 }
+  1ghz    {   1000    358      607       400        565         451      502      545    0  }
+}
+if {![dict exists $grades $sdc_grade]} {
+  error "vpe_tile.sdc: unknown grade $sdc_grade"
+}
+lassign [dict get $grades $sdc_grade] func_period ring_in ring_out return_in return_out \
+  network_budget control_budget issue_budget bank_select_margin
+
+# =============================================================================
 # Clock
 # =============================================================================
 
-set clock_period [expr {$sdc_mode eq "shift" ? 10000 : 1176}]
+set clock_period [expr {$sdc_mode eq "shift" ? 10000 : $func_period}]
 
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -89,28 +116,28 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode ne "shift"} {
 
   # rings, forward and return paths
-  set_input_delay  {*}$outside -max 420 [get_ports {row_in_* col_in_* row_wrap_in_* col_wrap_in_*}]
-  set_output_delay {*}$outside -max 721 [get_ports {row_out_* col_out_* row_wrap_out_* col_wrap_out_*}]
+  set_input_delay  {*}$outside -max $ring_in [get_ports {row_in_* col_in_* row_wrap_in_* col_wrap_in_*}]
+  set_output_delay {*}$outside -max $ring_out [get_ports {row_out_* col_out_* row_wrap_out_* col_wrap_out_*}]
 
   # memory return channel
-  set_input_delay  {*}$outside -max 470 [get_ports ret_in_*]
-  set_output_delay {*}$outside -max 671 [get_ports ret_out_*]
+  set_input_delay  {*}$outside -max $return_in [get_ports ret_in_*]
+  set_output_delay {*}$outside -max $return_out [get_ports ret_out_*]
 
   # network port
-  set_input_delay  {*}$outside -max 530 [get_ports {net_in_valid net_in_kind* net_in_addr* net_in_data* net_out_ready net_out_rsp_ready}]
-  set_output_delay {*}$outside -max 530 [get_ports {net_out_valid net_out_kind* net_out_addr* net_out_data* net_in_ready net_in_rsp_ready}]
+  set_input_delay  {*}$outside -max $network_budget [get_ports {net_in_valid net_in_kind* net_in_addr* net_in_data* net_out_ready net_out_rsp_ready}]
+  set_output_delay {*}$outside -max $network_budget [get_ports {net_out_valid net_out_kind* net_out_addr* net_out_data* net_in_ready net_in_rsp_ready}]
 
   # barrier and reset
-  set_input_delay  {*}$outside -max 590 [get_ports {barrier_release rst_n}]
-  set_output_delay {*}$outside -max 590 [get_ports barrier_arrive]
+  set_input_delay  {*}$outside -max $control_budget [get_ports {barrier_release rst_n}]
+  set_output_delay {*}$outside -max $control_budget [get_ports barrier_arrive]
 
   # issue link
-  set_input_delay  {*}$outside -max 640 [get_ports {issue_valid issue_bundle*}]
-  set_output_delay {*}$outside -max 640 [get_ports issue_ready]
+  set_input_delay  {*}$outside -max $issue_budget [get_ports {issue_valid issue_bundle*}]
+  set_output_delay {*}$outside -max $issue_budget [get_ports issue_ready]
 
   # scan
-  set_input_delay  {*}$outside -max 590 [get_ports {scan_en scan_in*}]
-  set_output_delay {*}$outside -max 590 [get_ports scan_out*]
+  set_input_delay  {*}$outside -max $control_budget [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max $control_budget [get_ports scan_out*]
 }
 
 # In the flow mode scan_en is free but only ever switches while shifting, at
@@ -122,13 +149,13 @@ if {$sdc_mode eq "flow"} {
   set_multicycle_path -hold  4 -from [get_ports scan_en]
 }
 
-# The flow keeps 80 ps of setup slack on the bank-select paths of both ports
-# for a late change of the bank index, which adds one gate level after the
-# word address. These paths end at the bank enables and the registered bank
-# indices, or start at the load/store word address. Sign-off times them at
-# the full period.
-if {$sdc_mode eq "flow"} {
+# The tile's flow keeps 80 ps of setup slack on the bank-select paths of both
+# ports for a late change of the bank index, which adds one gate level after
+# the word address. These paths end at the bank enables and the registered
+# bank indices, or start at the load/store word address. Sign-off times them
+# at the full period.
+if {$sdc_mode eq "flow" && $bank_select_margin > 0} {
   set bank_select_ends [get_pins -hierarchical {*u_bank*enable_q*/D *u_store.lsu_bank_m*/D *u_store.dma_bank_m*/D}]
-  set_max_delay [expr {$clock_period - 80}] -to $bank_select_ends
-  set_max_delay [expr {$clock_period - 80}] -from [get_cells -hierarchical {*u_mem_pipe.lsu_word*}]
+  set_max_delay [expr {$clock_period - $bank_select_margin}] -to $bank_select_ends
+  set_max_delay [expr {$clock_period - $bank_select_margin}] -from [get_cells -hierarchical {*u_mem_pipe.lsu_word*}]
 }

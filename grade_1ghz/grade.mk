@@ -1,0 +1,59 @@
+# =============================================================================
+# grade.mk : build, sign-off and views of the 1.0 GHz grade
+# =============================================================================
+
+GRADE_DIR    := build/1ghz
+GRADE_CONFIG := signoff/vpe_tile_1ghz.toml
+
+# The flow's rules build the grade in its own folder, with its own synthesis
+# settings and sources, and with the grade's constraints.
+GRADE_SOURCES := $(filter-out rtl/vpe_bank_select.sv $(addprefix rtl/,$(notdir $(wildcard grade_1ghz/rtl/*.sv))), \
+                   $(sort $(wildcard rtl/*.sv))) \
+                 $(sort $(wildcard grade_1ghz/rtl/*.sv)) rtl/vpe_bank_select.sv eco/bank_select_xor.patch \
+                 flow/config.mk grade_1ghz/config.mk
+
+GRADE_MAKE = $(MAKE) --no-print-directory \
+               SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_DIR)/pnr VIEW_DIR=$(GRADE_DIR)/views \
+               FLOW_CONFIG=grade_1ghz/config.mk FLOW_SETTINGS=grade_1ghz/settings.tcl VPE_GRADE=1ghz \
+               SYNTH_SOURCES="$(GRADE_SOURCES)" SYNTH_PREREQUISITES=$(GRADE_DIR)/rtl/vpe_bank_select.sv
+
+.PHONY: grade grade-synth grade-place grade-views
+
+grade:       ; $(GRADE_MAKE) $(GRADE_DIR)/pnr/6_final.gds
+grade-synth: ; $(GRADE_MAKE) synth
+grade-place: ; $(GRADE_MAKE) place place_report
+grade-views: ; $(GRADE_MAKE) views
+
+# Any other flow target of the grade, such as grade-cts or grade-global_route.
+grade-%: ; $(GRADE_MAKE) $*
+
+# =============================================================================
+# Bank select of the late change
+# =============================================================================
+
+# Made from the released module and the late change's patch, as make eco
+# makes its copy. The patch is written to standard output, since patch
+# refuses an output path through the build folder's link.
+$(GRADE_DIR)/rtl/vpe_bank_select.sv: rtl/vpe_bank_select.sv eco/bank_select_xor.patch
+	@mkdir -p $(@D)
+	patch -s -o - rtl/vpe_bank_select.sv < eco/bank_select_xor.patch > $@.new
+	mv -f $@.new $@
+
+# =============================================================================
+# Design file
+# =============================================================================
+
+# The committed grade_1ghz/design.json is generated from design.json (JSON has
+# no comments to say so): every bench run of the tile, the grade's period and
+# settings, and the grade's files in place of those they replace.
+GRADE_DESIGN_ARGS = --period 1.0 --config grade_1ghz/config.mk \
+                    --replace rtl/vpe_bank_select.sv=$(GRADE_DIR)/rtl/vpe_bank_select.sv \
+                    $(foreach file,$(notdir $(wildcard grade_1ghz/rtl/*.sv)),--replace rtl/$(file)=grade_1ghz/rtl/$(file))
+
+.PHONY: grade-design grade-design-write
+
+grade-design: $(GRADE_DIR)/rtl/vpe_bank_select.sv
+	python3 eco/write_design.py $(GRADE_DESIGN_ARGS) --output grade_1ghz/design.json --check
+
+grade-design-write:
+	python3 eco/write_design.py $(GRADE_DESIGN_ARGS) --output grade_1ghz/design.json
