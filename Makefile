@@ -12,6 +12,8 @@ SIGNOFF_J  ?= 8
 
 all: build/pnr/6_final.gds
 
+-include flow/flow.mk
+
 # testbench and mutants on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/bench
@@ -23,48 +25,52 @@ ci-bench:
 # Own checks of the final database
 # =============================================================================
 
-FINAL_ODB := build/pnr/6_final.odb
-OPENROAD  := openroad -no_init -no_splash -exit
+# The grade's checks (grade_1ghz/grade.mk) set these on make's command line.
+FINAL_ODB  := build/pnr/6_final.odb
+PDN_ODB    := build/pnr/2_pdn.odb
+CHECK_DIR  := build/checks
+BUMPS_TOML := signoff/vpe_tile.bumps.toml
+OPENROAD   := openroad -no_init -no_splash -exit
 
 # scan shift through every chain of the final netlist, and its failure on a
 # copy with one scan input tied low (about ten minutes each)
 scan-shift: $(FINAL_ODB)
-	scripts/scan_shift.sh $(FINAL_ODB) build/checks/scan
+	scripts/scan_shift.sh $(FINAL_ODB) $(CHECK_DIR)/scan
 
 scan-shift-selftest: $(FINAL_ODB)
-	! BREAK_FLOP=100 scripts/scan_shift.sh $(FINAL_ODB) build/checks/scan_broken
+	! BREAK_FLOP=100 scripts/scan_shift.sh $(FINAL_ODB) $(CHECK_DIR)/scan_broken
 
 # placed cell and macro counts against the plan, and the SLVT share
 count-cells: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/count_cells.tcl
 
 count-cells-selftest: $(FINAL_ODB)
-	@mkdir -p build/checks
-	CHECK_ODB=$(FINAL_ODB) BAD_ODB=build/checks/count_bad.odb $(OPENROAD) tests/cases/count_cells_bad.tcl
-	! CHECK_ODB=build/checks/count_bad.odb $(OPENROAD) scripts/count_cells.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(CHECK_DIR)/count_bad.odb $(OPENROAD) tests/cases/count_cells_bad.tcl
+	! CHECK_ODB=$(CHECK_DIR)/count_bad.odb $(OPENROAD) scripts/count_cells.tcl
 
 # clock insertion delay, skew and SRAM clock lead, and their failure on a
 # copy whose bank 0 macros hang on a leaf of their registers' tree
 clock-report: $(FINAL_ODB)
-	rm -f build/pnr/6_final.clock.spef
+	rm -f $(basename $(FINAL_ODB)).clock.spef
 	status=0; for corner in SS TT FF; do \
 	  CHECK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 clock-report-selftest: $(FINAL_ODB)
-	@mkdir -p build/checks
-	rm -f build/checks/clock_bad.clock.spef
-	CHECK_ODB=$(FINAL_ODB) BAD_ODB=build/checks/clock_bad.odb $(OPENROAD) tests/cases/clock_late_sram.tcl
-	! CHECK_ODB=build/checks/clock_bad.odb CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
+	@mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/clock_bad.clock.spef
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(CHECK_DIR)/clock_bad.odb $(OPENROAD) tests/cases/clock_late_sram.tcl
+	! CHECK_ODB=$(CHECK_DIR)/clock_bad.odb CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl
 
 # floorplan, scan and layer targets on the final database
 check-final: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-final-selftest: $(FINAL_ODB)
-	@mkdir -p build/checks
-	BAD_SOURCE=$(FINAL_ODB) BAD_TARGET=build/checks/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad_edits.tcl
-	! CHECK_ODB=build/checks/floorplan_bad.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	@mkdir -p $(CHECK_DIR)
+	BAD_SOURCE=$(FINAL_ODB) BAD_TARGET=$(CHECK_DIR)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad_edits.tcl
+	! CHECK_ODB=$(CHECK_DIR)/floorplan_bad.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The bump feed points are generated from the power grid at the array offset
@@ -73,18 +79,18 @@ check-final-selftest: $(FINAL_ODB)
 # holds the committed file to the array and to the nets' straps.
 BUMP_OFFSET ?= 0.5 0
 
-bumps: build/pnr/2_pdn.odb
-	CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMPS_TOML=signoff/vpe_tile.bumps.toml \
+bumps: $(PDN_ODB)
+	CHECK_ODB=$(PDN_ODB) BUMP_OFFSET="$(BUMP_OFFSET)" BUMPS_TOML=$(BUMPS_TOML) \
 	  $(OPENROAD) scripts/bump_sources.tcl
 
-check-bumps: build/pnr/2_pdn.odb
-	CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMP_CHECK=1 BUMPS_TOML=signoff/vpe_tile.bumps.toml \
+check-bumps: $(PDN_ODB)
+	CHECK_ODB=$(PDN_ODB) BUMP_OFFSET="$(BUMP_OFFSET)" BUMP_CHECK=1 BUMPS_TOML=$(BUMPS_TOML) \
 	  $(OPENROAD) scripts/bump_sources.tcl
 
-check-bumps-selftest: build/pnr/2_pdn.odb
-	@mkdir -p build/checks
-	sed -f tests/cases/bumps_bad.sed signoff/vpe_tile.bumps.toml > build/checks/bumps_bad.toml
-	! CHECK_ODB=build/pnr/2_pdn.odb BUMP_OFFSET="$(BUMP_OFFSET)" BUMP_CHECK=1 BUMPS_TOML=build/checks/bumps_bad.toml \
+check-bumps-selftest: $(PDN_ODB)
+	@mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/bumps_bad.sed $(BUMPS_TOML) > $(CHECK_DIR)/bumps_bad.toml
+	! CHECK_ODB=$(PDN_ODB) BUMP_OFFSET="$(BUMP_OFFSET)" BUMP_CHECK=1 BUMPS_TOML=$(CHECK_DIR)/bumps_bad.toml \
 	  $(OPENROAD) scripts/bump_sources.tcl
 
 own-checks: check-final check-final-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
@@ -96,20 +102,22 @@ own-checks: check-final check-final-selftest count-cells count-cells-selftest cl
 # paths, one corner a session. It fails where a view is more than 10 ps
 # kinder than flat on any setup or hold path, and fails on the frame that
 # write_timing_model alone gives (one set of late arcs without derates).
-VIEW_LIBS := $(foreach corner,ss tt ff,build/views/vpe_tile_$(corner)_late.lib build/views/vpe_tile_$(corner)_early.lib)
+VIEW_LIBS       = $(foreach corner,ss tt ff,$(VIEW_DIR)/vpe_tile_$(corner)_late.lib $(VIEW_DIR)/vpe_tile_$(corner)_early.lib)
+VIEW_CHECK_DIR := build/view_check
+VIEW_PERIOD    := 1176.0
+VIEW_CHECK      = VIEW_DIR=$(VIEW_DIR) VIEW_PERIOD=$(VIEW_PERIOD) sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl
 
 view-check: $(VIEW_LIBS) scripts/view_check.tcl tests/cases/view_wrapper.v
-	@mkdir -p build/view_check; status=0; for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl > build/view_check/view_check_$$corner.log 2>&1 || status=1; \
-	  sed -n '/slack in ps/,$$p' build/view_check/view_check_$$corner.log | grep -v '^FAIL'; \
-	  grep -c '^FAIL' build/view_check/view_check_$$corner.log | sed 's/^/findings: /'; done; exit $$status
+	@mkdir -p $(VIEW_CHECK_DIR); status=0; for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) $(VIEW_CHECK) > $(VIEW_CHECK_DIR)/view_check_$$corner.log 2>&1 || status=1; \
+	  sed -n '/slack in ps/,$$p' $(VIEW_CHECK_DIR)/view_check_$$corner.log | grep -v '^FAIL'; \
+	  grep -c '^FAIL' $(VIEW_CHECK_DIR)/view_check_$$corner.log | sed 's/^/findings: /'; done; exit $$status
 
 view-check-selftest: $(VIEW_LIBS) scripts/view_check.tcl tests/cases/view_wrapper.v
-	@mkdir -p build/view_check/selftest
-	! VIEW_CORNER=SS VIEW_LATE=build/views/work/vpe_tile_ss_base.lib VIEW_EARLY=build/views/work/vpe_tile_ss_base.lib \
-	  VIEW_CHECK_DIR=build/view_check/selftest sta -no_init -no_splash -exit -threads 4 scripts/view_check.tcl \
-	  > build/view_check/selftest/view_check_SS.log 2>&1
-	grep 'view_check SS: FAIL' build/view_check/selftest/view_check_SS.log
+	@mkdir -p $(VIEW_CHECK_DIR)/selftest
+	! VIEW_CORNER=SS VIEW_LATE=$(VIEW_DIR)/work/vpe_tile_ss_base.lib VIEW_EARLY=$(VIEW_DIR)/work/vpe_tile_ss_base.lib \
+	  VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)/selftest $(VIEW_CHECK) > $(VIEW_CHECK_DIR)/selftest/view_check_SS.log 2>&1
+	grep 'view_check SS: FAIL' $(VIEW_CHECK_DIR)/selftest/view_check_SS.log
 
 # =============================================================================
 # Sign-off
@@ -137,23 +145,26 @@ reset-xcheck-selftest:
 	! scripts/reset_xcheck.sh build/checks/xbad build/checks/xbad/work
 
 # continuous integration: the bench with mutants beside the flow through
-# global placement, then the early sign-off of the placed database
+# global placement, then the early sign-off of the placed database, and the
+# 1.0 GHz grade's bench and early sign-off alongside
 ci:
 	bash .ci/run
 
 ci-checks:
-	@mkdir -p build/ci && rm -f build/ci/bench.rc
+	@mkdir -p build/ci && rm -f build/ci/bench.rc build/ci/grade.rc
 	@( $(MAKE) --no-print-directory ci-bench > build/ci/bench.log 2>&1; echo $$? > build/ci/bench.rc ) &
+	@( $(MAKE) --no-print-directory grade-ci > build/ci/grade.log 2>&1; echo $$? > build/ci/grade.rc ) &
 	$(MAKE) --no-print-directory flow_ci
 	signoff run $(CONFIG) --early build/pnr/3_gpl.odb -j 4 --out build/signoff/early
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
-	@while [ ! -f build/ci/bench.rc ]; do sleep 5; done
+	@while [ ! -f build/ci/bench.rc ] || [ ! -f build/ci/grade.rc ]; do sleep 5; done
 	@tail -n 40 build/ci/bench.log
+	@echo "1.0 GHz grade:"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' build/ci/grade.log || tail -n 20 build/ci/grade.log
 	@test "$$(cat build/ci/bench.rc)" = 0
+	@test "$$(cat build/ci/grade.rc)" = 0
 
 clean:
 	rm -rf build/*
 
--include flow/flow.mk
 -include eco/eco.mk
 -include grade_1ghz/grade.mk

@@ -20,3 +20,9 @@ export VERILOG_FILES := $(filter-out $(addprefix %/,$(notdir $(GRADE_RTL))),$(VE
 # =============================================================================
 
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Every mapped gate is LVT. The released tile mapped three quarters of its
+# logic to RVT and left placement repair to swap the critical paths, which
+# at 1,000 ps left RVT gates on the worst paths. RVT stays loaded for the
+# clock gates, which the RTL instantiates.
+override export DONT_USE_CELLS += *_ASAP7_75t_R

@@ -57,3 +57,52 @@ grade-design: $(GRADE_DIR)/rtl/vpe_bank_select.sv
 
 grade-design-write:
 	python3 eco/write_design.py $(GRADE_DESIGN_ARGS) --output grade_1ghz/design.json
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The grade's design file and bench, then the early sign-off of its
+# synthesized netlist, which holds its constraints to the grade's limits.
+.PHONY: grade-ci
+
+grade-ci: grade-design
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff/grade_ci_bench
+	$(GRADE_MAKE) synth
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/vpe_tile.v -j 4 --out build/signoff/grade_early
+
+# =============================================================================
+# Own checks of the grade's final database
+# =============================================================================
+
+# The tile's own checks and self-tests, each on the grade's files, and the
+# reset check of a tree that holds the grade's RTL.
+GRADE_TREE   := $(GRADE_DIR)/tree
+GRADE_CHECKS  = $(GRADE_MAKE) FINAL_ODB=$(GRADE_DIR)/pnr/6_final.odb PDN_ODB=$(GRADE_DIR)/pnr/2_pdn.odb \
+                  CHECK_DIR=$(GRADE_DIR)/checks BUMPS_TOML=signoff/vpe_tile_1ghz.bumps.toml \
+                  VIEW_CHECK_DIR=$(GRADE_DIR)/view_check VIEW_PERIOD=1000.0
+
+.PHONY: grade-tree grade-own-checks grade-reset-xcheck grade-bumps grade-signoff
+
+grade-tree: $(GRADE_DIR)/rtl/vpe_bank_select.sv
+	rm -rf $(GRADE_TREE) && mkdir -p $(GRADE_TREE)/rtl
+	cp rtl/*.sv $(GRADE_TREE)/rtl/
+	cp $(GRADE_DIR)/rtl/vpe_bank_select.sv $(wildcard grade_1ghz/rtl/*.sv) $(GRADE_TREE)/rtl/
+
+grade-reset-xcheck: grade-tree
+	scripts/reset_xcheck.sh $(GRADE_TREE) $(GRADE_DIR)/checks/xcheck
+
+grade-own-checks:
+	$(GRADE_CHECKS) -k check-final check-final-selftest count-cells count-cells-selftest \
+	  clock-report clock-report-selftest scan-shift scan-shift-selftest check-bumps check-bumps-selftest \
+	  view-check view-check-selftest grade-reset-xcheck
+
+# The grade's bump file is generated like the tile's, at the offset that gave
+# the worst drop on the grade's final database.
+grade-bumps:
+	$(GRADE_CHECKS) bumps BUMP_OFFSET="$(BUMP_OFFSET)"
+
+# Every check of the command on the grade, then its own checks.
+grade-signoff: grade
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_J) --out build/signoff/grade_full; \
+	  status=$$?; $(MAKE) --no-print-directory -k grade-own-checks && exit $$status

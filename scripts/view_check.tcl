@@ -23,7 +23,7 @@ set wrapper     [file normalize [setting VIEW_WRAPPER $project_dir/tests/cases/v
 file mkdir $work_dir
 
 # clock of the functional mode
-set period          1176.0
+set period          [setting VIEW_PERIOD 1176.0]
 set setup_margin    35.0
 set hold_margin     8.0
 

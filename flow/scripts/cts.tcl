@@ -255,7 +255,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_setup -repair_tns 100 -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # =============================================================================

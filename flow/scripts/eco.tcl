@@ -231,10 +231,12 @@ dict for {name net} $slew_nets {
 # Setup
 # =============================================================================
 
-# Cells on a path under the margin become LVT, and those of drive 1 get
-# drive 2 where the library has it. A flavour change keeps the footprint,
-# a size change moves the cell in legalization.
+# Cells on a path under the margin become LVT, or SLVT where a speed grade's
+# settings allow it in setup repair, and those of drive 1 get drive 2 where
+# the library has it. A flavour change keeps the footprint, a size change
+# moves the cell in legalization.
 set setup_margin 5.0
+set faster_flavour [expr {[info exists ::flow_setup_slvt] && $::flow_setup_slvt ? "SL" : "L"}]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $setup_margin] {
   set swapped 0
@@ -243,9 +245,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
     if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set kind [[$inst getMaster] getName]
-    regexp {^(.*)_[LR]$} $kind -> base
-    set faster [$db findMaster [regsub {x1$} $base x2]_L]
-    if {$faster eq "NULL"} { set faster [$db findMaster ${base}_L] }
+    regexp {^(.*)_(L|R|SL)$} $kind -> base
+    set faster [$db findMaster [regsub {x1$} $base x2]_$faster_flavour]
+    if {$faster eq "NULL"} { set faster [$db findMaster ${base}_$faster_flavour] }
     if {$faster eq "NULL" || [$faster getName] eq $kind} continue
     $inst swapMaster $faster
     incr swapped

@@ -29,7 +29,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_setup -repair_tns 100 -setup_margin 5
 
 # Setup repair removes buffers, and a merged net of 56 loads then broke the
 # slew limit in the first run, so the nets are repaired again before hold.

@@ -165,9 +165,10 @@ puts "spares: [llength $spares] cells kept near the bank select"
 estimate_parasitics -placement
 repair_design
 
-# SLVT stays barred, so timing is repaired with LVT and RVT alone. The 30 ps
-# margin is kept for the skew of the clock tree, which is still ideal here.
-repair_timing -setup -repair_tns 100 -setup_margin 30
+# SLVT stays barred on the tile, so timing is repaired with LVT and RVT
+# alone. The 30 ps margin is kept for the skew of the clock tree, which is
+# still ideal here.
+repair_setup -repair_tns 100 -setup_margin 30
 
 # =============================================================================
 # Legalization

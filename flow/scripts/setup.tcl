@@ -70,6 +70,34 @@ proc design_settings {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* *_SL}]
 }
 
+# Setup repair. A speed grade may let it use SLVT (flow_setup_slvt in its
+# settings), which is barred again afterwards, so that hold repair and the
+# tree never pick it. The tile keeps SLVT barred throughout.
+proc repair_setup {args} {
+  set slvt [expr {[info exists ::flow_setup_slvt] && $::flow_setup_slvt}]
+  if {$slvt} {
+    unset_dont_use [get_lib_cells *_SL]
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}]
+  }
+  repair_timing -setup {*}$args
+  if {$slvt} {
+    set_dont_use [get_lib_cells *_SL]
+    report_slvt_share
+  }
+}
+
+proc report_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name] || [[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+  }
+  utl::report [format "SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
 proc load_design {name} {
   global pnr_dir
   read_db $pnr_dir/$name
