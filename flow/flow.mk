@@ -171,13 +171,13 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_ports.odb $(STAMP_DIR)/finish.md5
 # The layer file names its LEFs relative to the DEF's folder, so both stay in
 # the build folder. The SRAM macro has no layout in the kit and streams as an
 # empty cell.
+# A speed grade that uses SLVT adds that flavour (GDS_FLAVOURS = L R SL).
+GDS_FLAVOURS ?= L R
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_CELLS    := $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

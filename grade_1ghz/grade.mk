@@ -15,6 +15,7 @@ GRADE_SOURCES := $(filter-out rtl/vpe_bank_select.sv $(addprefix rtl/,$(notdir $
 GRADE_MAKE = $(MAKE) --no-print-directory \
                SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_DIR)/pnr VIEW_DIR=$(GRADE_DIR)/views \
                FLOW_CONFIG=grade_1ghz/config.mk FLOW_SETTINGS=grade_1ghz/settings.tcl VPE_GRADE=1ghz \
+               GDS_FLAVOURS="L R SL" \
                SYNTH_SOURCES="$(GRADE_SOURCES)" SYNTH_PREREQUISITES=$(GRADE_DIR)/rtl/vpe_bank_select.sv
 
 .PHONY: grade grade-synth grade-place grade-views
@@ -106,3 +107,24 @@ grade-bumps:
 grade-signoff: grade
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_J) --out build/signoff/grade_full; \
 	  status=$$?; $(MAKE) --no-print-directory -k grade-own-checks && exit $$status
+
+# =============================================================================
+# IR drop at the bump array offsets
+# =============================================================================
+
+# The drop of the grade's final database at the six array offsets that the
+# tile was judged at (runs/grid_offsets.rst), each with a bump file of its
+# own and an output folder of its own (make -j 3 grade-ir-offsets runs three
+# at a time).
+GRADE_OFFSETS := 0_0 0.25_0.25 0.5_0.5 0.75_0.75 0.5_0 0_0.5
+
+.PHONY: grade-ir-offsets
+
+grade-ir-offsets: $(foreach offset,$(GRADE_OFFSETS),build/signoff/grade_ir_$(subst .,p,$(offset))/report.json)
+
+build/signoff/grade_ir_%/report.json: $(GRADE_DIR)/pnr/6_final.odb
+	@mkdir -p $(GRADE_DIR)/offsets
+	CHECK_ODB=$(GRADE_DIR)/pnr/2_pdn.odb BUMP_OFFSET="$(subst _, ,$(subst p,.,$*))" \
+	  BUMPS_TOML=$(GRADE_DIR)/offsets/bumps_$*.toml $(OPENROAD) scripts/bump_sources.tcl
+	signoff run $(GRADE_CONFIG) --only ir -D bumps=$(GRADE_DIR)/offsets/bumps_$*.toml -j 2 \
+	  --out build/signoff/grade_ir_$* > $(GRADE_DIR)/offsets/ir_$*.log 2>&1; tail -4 $(GRADE_DIR)/offsets/ir_$*.log

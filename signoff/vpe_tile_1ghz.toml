@@ -2,15 +2,17 @@
 # vpe_tile_1ghz.toml : sign-off configuration of the 1.0 GHz grade
 # =============================================================================
 
-include  = ["signoff/vpe_tile_1ghz.limits.toml", "signoff/vpe_tile.common.toml",
-            "signoff/vpe_tile_1ghz.bumps.toml"]
+include  = ["signoff/vpe_tile_1ghz.limits.toml", "signoff/vpe_tile.common.toml", "$bumps"]
 design   = "grade_1ghz/design.json"
 patience = 4
 
 # The equivalence run against the late change sets synth on the command line
-# (-D synth=build/eco/synth/vpe_tile.v).
+# (-D synth=build/eco/synth/vpe_tile.v), a check of an earlier stage sets
+# odb, and the drop at another bump array offset sets bumps.
 [vars]
 synth = "build/1ghz/synth/vpe_tile.v"
+odb   = "build/1ghz/pnr/6_final.odb"
+bumps = "signoff/vpe_tile_1ghz.bumps.toml"
 
 # =============================================================================
 # Files
@@ -18,7 +20,7 @@ synth = "build/1ghz/synth/vpe_tile.v"
 
 [files]
 synth = "$synth"
-odb   = "build/1ghz/pnr/6_final.odb"
+odb   = "$odb"
 gds   = "build/1ghz/pnr/6_final.gds"
 
 # =============================================================================

@@ -177,12 +177,15 @@ for {set index 0} {$index < 8} {incr index} {
 # Slew
 # =============================================================================
 
-# A net over the limit at SS, or at FF in the fast session's list, is
-# mended here. A buffer or inverter that drives it is sized up once, and
-# otherwise the net gets a buffer for all its loads.
+# A net over the slew limit at SS, or at FF in the fast session's list, or a
+# driver over its capacitance limit, is mended here. A buffer or inverter
+# that drives it is sized up once, and otherwise the net gets a buffer for
+# all its loads. Global route repairs capacitance on estimated wires, and a
+# routed wire can still take a small gate over its limit.
 with_output_to_variable slew_text { report_check_types -max_slew -violators }
+with_output_to_variable capacitance_text { report_check_types -max_capacitance -violators }
 set slew_nets {}
-foreach line [split $slew_text "\n"] {
+foreach line [split "$slew_text\n$capacitance_text" "\n"] {
   if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
     dict set slew_nets [$net getName] $net

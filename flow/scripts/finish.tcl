@@ -14,8 +14,12 @@ set_propagated_clock [all_clocks]
 
 # Plain fillers only, because decap cells placed after routing can break the
 # spacing to wires that already run over them. Each gap takes the fillers of
-# its neighbours' threshold flavour.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# its neighbours' threshold flavour, SLVT too where a speed grade uses it.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+if {[info exists ::flow_setup_slvt] && $::flow_setup_slvt} {
+  lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
