@@ -149,3 +149,32 @@ V1   a top timing its port paths on the tile's high     an early and a late libr
      tree path                                          and a propagated clock at the pin
 ==== ========================================= ======== ============================================ ==========================================
 
+
+6 Review of the 1.0 GHz grade
+=============================
+
+The plan for the 1.0 GHz grade was reviewed before its first synthesis in
+the same way. The findings are listed below.
+
+==== ========================================= ======== ============================================ ==========================================
+id   failing case                              severity fix                                          covered by
+==== ========================================= ======== ============================================ ==========================================
+G1   a parameter for the bank mapping left the high     every file that release 1.0 builds from      the grade's bench (strided rates 1.0 and
+     bench on the frozen mapping (strided rates         stays as it is; the grade's design file      1.0, ``build/signoff/grade_bench2``); the
+     0.858 and 0.150), and any edit of the              lists the bank select made from the late     tile's rebuild from synthesis after the
+     released bank select breaks ``make eco``           change's patch                               grade's changes (``runs/grade_1ghz.rst``)
+G2   a changed rounding or a register moved    medium   no register moves; sign-off's equivalence    ``signoff run signoff/vpe_tile_1ghz.toml
+     with its bypass passes the grade's own             check on the grade's configuration with the  -D synth=build/eco/synth/vpe_tile.v
+     equivalence, RTL check and bench                   late change's synthesized netlist as its     --only equiv`` (``runs/grade_1ghz.rst``)
+                                                        reference
+G3   the size check allowed 1.5 times the      medium   ``size_ratio = 1.0`` in both limits files    the size check of every sign-off run; the
+     100,000-cell ceiling                                                                            tile's 71,129 cells pass
+                                                                                                     (``build/signoff/lock17``)
+G4   the bank-select paths may start over      low      the grade's constraints keep no bank-select  the first placed run's path groups: -112.9
+     100 ps short without the tile's 80 ps              margin; the plan says so                     ps at global placement, +48.6 ps after
+     flow margin                                                                                     repair (``runs/grade_1ghz_trial.rst``)
+G5   load-to-use of exactly 4 leaves X no      low      kept as locked: the grade is the released    the first placed run's path groups: X to
+     reserve stage (about 165 ps short on the           function cycle for cycle                     the DMA side +2.5 ps at global placement,
+     DMA side)                                                                                       +5.5 ps after repair
+                                                                                                     (``runs/grade_1ghz_trial.rst``)
+==== ========================================= ======== ============================================ ==========================================

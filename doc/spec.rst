@@ -462,3 +462,74 @@ specification and the interface document. The protocol models check the ring
 and DMA completion at the smallest size where requests collide. The testbench
 runs are listed in the verification plan, and the figures that they print are
 held to the specification's limits by the sign-off configuration.
+
+10 Speed grade at 1.0 GHz
+=========================
+
+10.1 Function
+-------------
+
+The 1.0 GHz grade (``vpe_tile_1ghz``) is the late change's function, cycle
+for cycle, timed at 1,000 ps at SS, 0.63 V and 100 C with 5% on-chip
+variation and 35 ps setup and 8 ps hold uncertainty. It keeps the outline,
+pins, macro placement and power grid of release 1.0, so that a cluster can
+be built of either grade, and scan still shifts at 100 MHz in eight chains.
+The bank index is byte address bits 6:4 XOR 9:7 and the row is bits 14:7,
+as in section 3.3. A result is written five cycles after its bundle, the
+load-to-use latency is 4, and every port sees what the tile's ports see.
+
+The grade builds from the tile's sources. Its design file
+(``grade_1ghz/design.json``) lists the released RTL, but for the bank-select
+module, which is made from the late change's patch in the grade's build
+folder. No register moves, and sign-off's equivalence check, run on the
+grade's configuration with the late change's synthesized netlist as its
+reference, proves the grade equal to the late change register by register.
+
+10.2 Budgets
+------------
+
+The chip runs every tile and control core at one grade, so each edge keeps
+its share of the period. An input budget is the tile's scaled by 1,000/1,176
+and rounded up to the picosecond, and an output to a neighbour is the period
+less the setup uncertainty less that neighbour's input budget. The table
+below gives the grade's delays in ps. The flow mode keeps no bank-select
+margin, which served only the tile's late change.
+
+================================ ======== ========= ==========================
+ports                            input    output    left inside the tile
+================================ ======== ========= ==========================
+``row_in_``, ``col_in_``         358                607 (through the tap)
+``row_out_``, ``col_out_``                607       358
+``row_wrap_in_``, ``col_wrap_``  358      607       607 in, 358 out
+``ret_in_``                      400                565
+``ret_out_``                              565       400
+``net_``                         451      451       514
+``barrier_``, ``rst_n``          502      502       463
+``issue_``                       545      545       420
+``scan_`` (func)                 502      502       463
+every port (shift)               4,000    4,000
+================================ ======== ========= ==========================
+
+10.3 Implementation
+-------------------
+
+The grade takes the tile's flow with the settings of ``grade_1ghz/``, and
+builds in ``build/1ghz``. Synthesis works to 1,000 ps and maps every gate
+to LVT. RVT is loaded only for the clock gates, which the RTL instantiates.
+Setup repair may use SLVT at placement, after the tree and after global
+route, and the routed ECO stage swaps a cell on a short path to SLVT where
+the tile swaps to LVT. At most 25% of the cells are SLVT. The floorplan
+keeps the tile's 756 rows whatever the grade's cell area, so the die stays
+208.44 um square. The tree, its limits (section 6.1), the scan chains and
+the grid are those of the tile.
+
+10.4 Power
+----------
+
+Power rises with the clock and with the leakage of LVT and SLVT at 100 C.
+The macro's Liberty view draws about 2.9 mW at 1.0 GHz (1.345 pJ an edge),
+above the 2.0 mW that the IR limit assumes, so the power check again counts
+each macro at its Liberty power alone. The drop is judged at the six bump
+offsets of section 7.4 on the grade's final database, and the grade's bump
+file (``signoff/vpe_tile_1ghz.bumps.toml``) holds the worst. The limit is 2%
+on each rail.

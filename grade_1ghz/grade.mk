@@ -81,6 +81,7 @@ grade-ci: grade-design
 GRADE_TREE   := $(GRADE_DIR)/tree
 GRADE_CHECKS  = $(GRADE_MAKE) FINAL_ODB=$(GRADE_DIR)/pnr/6_final.odb PDN_ODB=$(GRADE_DIR)/pnr/2_pdn.odb \
                   CHECK_DIR=$(GRADE_DIR)/checks BUMPS_TOML=signoff/vpe_tile_1ghz.bumps.toml \
+                  BUMP_OFFSET="$(GRADE_BUMP_OFFSET)" \
                   VIEW_CHECK_DIR=$(GRADE_DIR)/view_check VIEW_PERIOD=1000.0
 
 .PHONY: grade-tree grade-own-checks grade-reset-xcheck grade-bumps grade-signoff
@@ -99,9 +100,12 @@ grade-own-checks:
 	  view-check view-check-selftest grade-reset-xcheck
 
 # The grade's bump file is generated like the tile's, at the offset that gave
-# the worst drop on the grade's final database.
+# the worst drop on the grade's final database: no offset, where both rails
+# dropped most of the six (runs/grade_1ghz.rst, section 4).
+GRADE_BUMP_OFFSET := 0 0
+
 grade-bumps:
-	$(GRADE_CHECKS) bumps BUMP_OFFSET="$(BUMP_OFFSET)"
+	$(GRADE_CHECKS) bumps
 
 # Every check of the command on the grade, then its own checks.
 grade-signoff: grade

@@ -17,3 +17,14 @@ set floorplan_rows 756
 # SLVT on the paths that LVT leaves short. The share of cells is reported
 # after each repair and held under the specification's 25% by the cell count.
 set flow_setup_slvt 1
+
+# =============================================================================
+# Routed ECO
+# =============================================================================
+
+# A driver whose load comes within 10% of its Liberty capacitance limit on
+# the flow's extraction is mended with the violators. Sign-off's extraction
+# read one AOI21x1 0.48 fF (2.1%) over a limit that the flow's extraction
+# had read it under; 10% leaves room for that and for the second ECO round's
+# changes to a net's neighbours.
+set flow_capacitance_margin 0.10

@@ -26,7 +26,7 @@ fi
 # cell models from the kit's Liberty, in this build folder only
 lib_dir="$FLOW_HOME/platforms/asap7/lib/NLDM"
 rm -f cells_*.lib
-for flavour in LVT RVT; do
+for flavour in LVT RVT SLVT; do
   cp "$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib" "cells_seq_${flavour}.lib"
   for group in AO_${flavour}_SS_nldm_211120 OA_${flavour}_SS_nldm_211120 \
                SIMPLE_${flavour}_SS_nldm_211120 INVBUF_${flavour}_SS_nldm_220122; do

@@ -194,6 +194,56 @@ foreach line [split "$slew_text\n$capacitance_text" "\n"] {
 foreach line $fast_list {
   if {[lindex $line 0] eq "slew"} { dict set slew_nets [lindex $line 1] [$block findNet [lindex $line 1]] }
 }
+
+# A speed grade's settings may give capacitance a margin
+# (flow_capacitance_margin, a fraction of the Liberty limit): a driver whose
+# load at SS on this session's extraction comes within it of the limit is
+# mended as well. Sign-off's extraction read a pin 0.48 fF over a limit of
+# 23.04 fF that this session's extraction had read under it. The tile sets
+# no margin and lists violators alone.
+if {[info exists ::flow_capacitance_margin] && $::flow_capacitance_margin > 0.0} {
+  set capacitance_limits {}
+  foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*] {
+    if {[string match *_SRAM_* $file]} continue
+    set channel [open $file rb]
+    set text [read $channel]
+    close $channel
+    if {[string match *.gz $file]} { set text [zlib gunzip $text] }
+    set cell ""
+    set pin ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> limit]} {
+        dict set capacitance_limits $cell/$pin $limit
+      }
+    }
+  }
+  # Clock nets keep their tree: a buffer there would move the clock.
+  set clock_nets {}
+  foreach clock_net [sta::find_all_clk_nets] { dict set clock_nets [$clock_net getName] 1 }
+  set near_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $slew_nets [$net getName]]
+        || [dict exists $clock_nets [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set key "[[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]"
+    if {![dict exists $capacitance_limits $key]} continue
+    set limit [dict get $capacitance_limits $key]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} { utl::error FLW 23 "eco: net [$net getName] not found by the timer" }
+    set load [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
+    if {$load > (1.0 - $::flow_capacitance_margin) * $limit} {
+      dict set slew_nets [$net getName] $net
+      incr near_count
+      utl::report [format "eco: capacitance %.2f fF on %s, within %.0f%% of %s's %.2f fF" \
+        $load [$net getName] [expr {100.0 * $::flow_capacitance_margin}] $key $limit]
+    }
+  }
+  utl::report "eco: $near_count drivers within the capacitance margin"
+}
 set stronger {
   BUF  BUFx16f_ASAP7_75t_L
   INV  INVx8_ASAP7_75t_L
