@@ -195,3 +195,23 @@ the flow's, run again only when the content of their inputs changes
 36, and both databases and all their views came out the same as those
 described here, but for the dates in the GDS and the SPEF
 (``runs/release_1_0.rst``).
+
+6 The 1.0 GHz grade
+===================
+
+The grade ``vpe_tile_1ghz`` has the outline, pins, macro placement and
+grid of release 1.0, so a cluster can be built of either grade from the
+same LEF frame. ``make grade-views`` writes its views to
+``build/1ghz/views`` by the same scripts as the tile's: an early and a
+late Liberty model and a SPEF for SS, TT and FF, each written in a session
+with one corner loaded, LEF, GDS (with the SLVT cell layouts that the
+grade uses), netlist, and an SDC for each mode from the grade's
+constraints (period 1,000 ps, the grade's edge budgets). Its models are
+read back against flat timing at the grade's period by ``make
+grade-own-checks`` (view check with ``VIEW_PERIOD=1000.0``).
+
+The grade is not yet signed off (``runs/grade_1ghz.rst``): its views were
+written and read back on run g2, whose sign-off failed one capacitance
+limit, with no finding over 10 ps at SS, TT or FF, and no views have been
+written for a signed-off database of the grade. A top should not take them
+as hand-off views until the grade's sign-off passes.

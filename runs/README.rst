@@ -91,4 +91,9 @@ record                            decision
                                   models' optimism
 ``release_1_0.rst``               release 1.0 from a clean clone: both databases,
                                   sign-off and release runs
+``grade_1ghz_trial.rst``          the 1.0 GHz grade's trial placements: gap by path
+                                  group and the fixes judged at placement
+``grade_1ghz.rst``                the 1.0 GHz grade's routed builds g1 to g3, its
+                                  sign-off runs, power of both grades, IR drop at
+                                  six bump offsets, and what is open
 ================================= ==================================================

@@ -20,6 +20,8 @@ g1     3969259  trial 1 placement taken through tree, routing,   ``build/signoff
                 two ECO rounds, ports, fill and GDS
 g2     291b780  SLVT fillers and SLVT layouts in the GDS, the    ``build/signoff/grade_record``
                 routed ECO mends capacitance as it mends slew
+g3     76c1920  the routed ECO mends drivers within 10% of their none: the second ECO round
+                capacitance limit, the bump file at offset 0 0   stopped (section 7)
 ====== ======== ================================================ =========================
 
 Run g2 was built again from synthesis, because a check started with the
@@ -179,9 +181,60 @@ synthesis.
 ==========
 
 The electrical item stays open (``signoff/pending``), so the grade is not
-signed off and release 1.1 waits on a build with the capacitance margin.
+signed off and release 1.1 waits on a build with the capacitance margin
+that completes (run g3 stopped in its second ECO round, section 7).
 The release itself (a clean clone, all three configurations with
 ``--release``, the late change rebuilt and compared) was not run. No extra
 DRC seeds were drawn on the grade. The hand-off views of the grade were
 written and read back (``build/1ghz/views``) but are not yet described in
 ``doc/handoff.rst``.
+
+7 Run g3
+========
+
+Run g3 was built from synthesis in ``build/1ghz`` with ``make grade`` at
+commit 76c1920, on a new machine with an empty build folder. Its changes
+against g2 act only in the routed ECO and in sign-off's bump file, so its
+databases up to ``5_route.odb`` are built by the same scripts and
+settings as g2's; they were not compared with g2's, whose folder is gone.
+
+Capacitance margin. The grade's settings give the routed ECO a margin of
+10% (``flow_capacitance_margin``): a driver whose net's total capacitance
+at SS, on the flow's extraction, comes within 10% of its Liberty limit is
+mended with the violators. In the first ECO round it listed eight drivers,
+all AOI21x1, LVT or SLVT, with limit 23.04 fF::
+
+    eco: capacitance 21.46 fF on _018201_ ...   eco: capacitance 23.00 fF on _018292_
+    eco: capacitance 22.61 fF on _018207_ ...   eco: capacitance 23.52 fF on _018293_
+    eco: capacitance 23.28 fF on _018283_ ...   eco: capacitance 20.83 fF on _018308_
+    eco: capacitance 23.02 fF on _018313_ ...   eco: capacitance 22.01 fF on _018315_
+    eco: 8 drivers within the capacitance margin
+
+Two of them read over the limit by the net's total capacitance (23.28
+and 23.52 fF) where the timer's limit check, ``report_check_types
+-max_capacitance -violators``, listed none of them: the check's load and
+the net's total capacitance differ, which is why g2's ECO let a pin through
+that sign-off then read at 23.52 fF. The cause of that difference in the
+timer was not traced. The margin catches both kinds.
+
+Second ECO round. The fast session of the second round
+(``eco_fast.tcl`` on ``5_eco1.odb``) stopped at the SRAM clock lead::
+
+    [ERROR STA-2200] get_property object is null.
+    Error: eco_fast.tcl, 89 STA-2200
+
+That line walks a bank's SRAM clock buffer up the tree when its lead at FF
+is under 30 ps. The same session run again by hand with its walk printed
+(not a committed script) read the leads at FF after the first round as
+6.4 ps for bank 0 and 14.3 ps for bank 4, against 57.4 and 55.0 ps before
+it; banks 1 to 3 read 38.9 to 46.5 ps. Bank 0 walked to the root tap
+``clk_regs``; bank 4 walked from ``clk_regs`` to the clock port ``clk``,
+where the query for a driving cell pin found none, and the timer stopped
+the session before the stage's own error. In the first round, the SS
+session had added one delay buffer to bank 0 (112.3 ps ahead at SS) and
+none to bank 4 (109.2 ps), so the SS and FF sessions disagree on these
+banks by far more than one delay buffer; the cause was not traced. The
+fixes are for the next build: the walk must end with the stage's error at
+the port, and the lead of banks 0 and 4 must be read in both sessions
+after the first round to find what moved it. Run g3
+has no final database and no sign-off run.
