@@ -22,9 +22,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(FLOW_THREADS)
 
 OPENROAD_STAGE = FLOW_THREADS=$(FLOW_THREADS) PNR_DIR=$(PNR_DIR) SYNTH_DIR=$(SYNTH_DIR) VPE_GRADE=$(VPE_GRADE) \
-                 FLOW_SETTINGS=$(FLOW_SETTINGS) openroad -no_init -no_splash -exit
+                 FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_ECO_SETTINGS=$(FLOW_ECO_SETTINGS) openroad -no_init -no_splash -exit
 
 FLOW_SETTINGS ?=
+# Settings read by the routed ECO alone, so that a change to them starts the
+# build again at the ECO stage.
+FLOW_ECO_SETTINGS ?=
 FLOW_COMMON   = flow/scripts/setup.tcl flow/sdc/vpe_tile.sdc $(FLOW_SETTINGS)
 
 # Each stage writes its log beside its database and shows the tail on failure.
@@ -149,7 +152,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb $(STAMP_DIR)/detail_route.md5
 
 # The FF session extracts the routed database and lists hold endpoints and
 # SRAM clock taps; the SS session makes the changes and routes them.
-$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_fast.tcl flow/scripts/corner.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_fast.tcl flow/scripts/corner.tcl $(FLOW_COMMON) $(FLOW_ECO_SETTINGS)))
 # Changes move the clock and their neighbours' loads a little, so a second
 # round mends what the first one left.
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/eco.md5

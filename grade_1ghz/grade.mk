@@ -14,7 +14,7 @@ GRADE_SOURCES := $(filter-out rtl/vpe_bank_select.sv $(addprefix rtl/,$(notdir $
 
 GRADE_MAKE = $(MAKE) --no-print-directory \
                SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_DIR)/pnr VIEW_DIR=$(GRADE_DIR)/views \
-               FLOW_CONFIG=grade_1ghz/config.mk FLOW_SETTINGS=grade_1ghz/settings.tcl VPE_GRADE=1ghz \
+               FLOW_CONFIG=grade_1ghz/config.mk FLOW_SETTINGS=grade_1ghz/settings.tcl FLOW_ECO_SETTINGS=grade_1ghz/eco_settings.tcl VPE_GRADE=1ghz \
                GDS_FLAVOURS="L R SL" \
                SYNTH_SOURCES="$(GRADE_SOURCES)" SYNTH_PREREQUISITES=$(GRADE_DIR)/rtl/vpe_bank_select.sv
 

@@ -9,6 +9,9 @@
 # pins change are routed again.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corner.tcl]
+if {[info exists ::env(FLOW_ECO_SETTINGS)] && $::env(FLOW_ECO_SETTINGS) ne ""} {
+  source $project_dir/$::env(FLOW_ECO_SETTINGS)
+}
 set eco_input  [file rootname $::env(ECO_INPUT)]
 set eco_output $::env(ECO_OUTPUT)
 read_db $pnr_dir/$eco_input.odb
@@ -70,7 +73,12 @@ foreach line $fast_list {
 }
 
 # A lead over 110 ps at SS takes delay buffers of about 20 ps each ahead of
-# the bank's macro buffer, so that it stays under the 120 ps bound.
+# the bank's macro buffer, so that it stays under the 120 ps bound. A speed
+# grade's settings may put them after the macro buffer instead
+# (flow_sram_delay_after_buffer), so that the tree net that feeds the bank
+# keeps its pins and its route: routed again in the ECO, that net's long
+# branches to the far banks came out up to 56 ps slower at FF.
+set delay_after_buffer [expr {[info exists ::flow_sram_delay_after_buffer] && $::flow_sram_delay_after_buffer}]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set bank 0} {$bank < 8} {incr bank} {
   set prefix u_memory.u_store.u_bank$bank
@@ -78,25 +86,39 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set registers [lmap inst [$block getInsts] {
     expr {[string match "$prefix.*_q*" [$inst getName]] ? "[$inst getName]/CLK" : [continue]}
   }]
-  set macros [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/clk" : [continue]}
+  set macros [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [string match "$prefix.*" [$inst getName]] ? "[$inst getName]/clk" : [continue]}
   }]
   set register_arrival [expr {[::tcl::mathop::+ {*}[lmap pin $registers { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $registers])}]
   set macro_arrival [expr {[::tcl::mathop::+ {*}[lmap pin $macros { get_property [get_pins $pin] arrival_max_rise }]] / double([llength $macros])}]
   set lead [expr {$register_arrival - $macro_arrival}]
   set count [expr {$lead > 110.0 ? int(ceil(($lead - 95.0) / 20.0)) : 0}]
   for {set index 0} {$index < $count} {incr index} {
-    set input [$buffer findITerm A]
-    set feed [$input getNet]
     set name ${prefix}_sram_clock_eco_delay$index
     while {[$block findInst $name] ne "NULL"} { append name _a }
-    set delay [odb::dbInst_create $block $delay_master $name]
+    # After the buffer, the delay drives the two macros' clock pins, which
+    # a BUFx2 took 70 ps to switch at FF in run g4's first try: it is then a
+    # copy of the bank's SRAM clock buffer.
+    set master [expr {$delay_after_buffer ? [$buffer getMaster] : $delay_master}]
+    set delay [odb::dbInst_create $block $master $name]
     set delayed [odb::dbNet_create $block ${name}_clk]
     $delayed setSigType CLOCK
-    $input disconnect
-    $input connect $delayed
-    [$delay findITerm A] connect $feed
-    [$delay findITerm Y] connect $delayed
+    if {$delay_after_buffer} {
+      # buffer -> delay -> macros: the macros keep their net
+      set output [$buffer findITerm Y]
+      set macro_net [$output getNet]
+      $output disconnect
+      $output connect $delayed
+      [$delay findITerm A] connect $delayed
+      [$delay findITerm Y] connect $macro_net
+    } else {
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      $input disconnect
+      $input connect $delayed
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delayed
+    }
     $delay setLocation {*}[$buffer getLocation]
     $delay setPlacementStatus PLACED
   }

@@ -12,6 +12,11 @@ source [file join [file dirname [info script]] corner.tcl]
 
 set eco_input [file rootname $::env(ECO_INPUT)]
 
+# A speed grade's ECO settings may judge the lead as the clock report does.
+if {[info exists ::env(FLOW_ECO_SETTINGS)] && $::env(FLOW_ECO_SETTINGS) ne ""} {
+  source $project_dir/$::env(FLOW_ECO_SETTINGS)
+}
+
 set_thread_count $::env(FLOW_THREADS)
 read_corner_liberty FF
 read_db $pnr_dir/$eco_input.odb
@@ -54,8 +59,21 @@ proc mean {values} {
   return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The tile judges the lead on early arrivals, below the clock report's late
+# ones. A speed grade may judge it on late arrivals, as the clock report
+# does (flow_lead_late), where moving a tap up the tree costs more than the
+# difference: each move routes the tree net it joins again.
+set lead_side [expr {[info exists ::flow_lead_late] && $::flow_lead_late ? "max" : "min"}]
 proc arrival {pin} {
-  return [get_property $pin arrival_min_rise]
+  return [get_property $pin arrival_${::lead_side}_rise]
+}
+
+# The bank's macros by name, since delay buffers may stand between the
+# bank's SRAM clock buffer and its macros.
+proc bank_macro_pins {block prefix} {
+  return [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [string match "$prefix.*" [$inst getName]] ? "[$inst getName]/clk" : [continue]}
+  }]
 }
 
 # A bank short of the lead moves its SRAM clock buffer up the tree to the
@@ -67,9 +85,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set registers [lmap inst [$block getInsts] {
     expr {[string match "$prefix.*_q*" [$inst getName]] ? [get_pins "[$inst getName]/CLK"] : [continue]}
   }]
-  set macros [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/clk" : [continue]}
-  }]
+  set macros [bank_macro_pins $block $prefix]
   set register_arrival [mean [lmap pin $registers {arrival $pin}]]
   set lead [expr {$register_arrival - [mean [lmap pin $macros {arrival [get_pins $pin]}]]}]
   puts $channel [format "lead %d %.2f" $bank $lead]
@@ -82,7 +98,12 @@ for {set bank 0} {$bank < 8} {incr bank} {
       utl::error FLW 21 "eco_fast: bank $bank finds no tree level with room for a $lead_min ps lead"
     }
     set tap [[[$driver getInst] findITerm A] getNet]
-    set room [expr {$register_arrival - [arrival [get_pins -of_objects [get_nets [$tap getName]] -filter "direction == output"]]}]
+    # The walk ends at the clock port, whose net no cell drives.
+    set tap_driver [get_pins -quiet -of_objects [get_nets [$tap getName]] -filter "direction == output"]
+    if {![llength $tap_driver]} {
+      utl::error FLW 21 "eco_fast: bank $bank finds no tree level with room for a $lead_min ps lead"
+    }
+    set room [expr {$register_arrival - [arrival $tap_driver]}]
     if {$room >= $lead_min + $buffer_allowance + $wire_allowance} break
   }
   puts $channel "tap $bank [$tap getName]"
