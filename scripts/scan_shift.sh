@@ -48,7 +48,7 @@ iverilog -g2012 -o scan.vvp -s scan_shift_tb models.v taps.v \
 vvp -n scan.vvp | tee run.log
 
 # every scan flop of the netlist but the spare flops must lie on a chain
-flops=$(grep -E "^ *SDFH[a-z0-9]*_ASAP7_75t_[LR] " netlist.v | grep -vc " spare_" || true)
+flops=$(grep -E "^ *SDFH[a-z0-9]*_ASAP7_75t_(L|R|SL) " netlist.v | grep -vc " spare_" || true)
 shifted=$(sed -n 's/^SCAN flops in chains //p' run.log)
 echo "SCAN flops in the netlist $flops"
 grep -qx "SCAN PASS" run.log
