@@ -93,7 +93,10 @@ record                            decision
                                   sign-off and release runs
 ``grade_1ghz_trial.rst``          the 1.0 GHz grade's trial placements: gap by path
                                   group and the fixes judged at placement
-``grade_1ghz.rst``                the 1.0 GHz grade's routed builds g1 to g3, its
+``grade_1ghz.rst``                the 1.0 GHz grade's routed builds g1 to g4, its
                                   sign-off runs, power of both grades, IR drop at
                                   six bump offsets, and what is open
+``release_1_1.rst``               release 1.1 from clean clones: the tile, the late
+                                  change and the grade, their release runs, and the
+                                  850 MHz databases against release 1.0's
 ================================= ==================================================

@@ -22,6 +22,9 @@ g2     291b780  SLVT fillers and SLVT layouts in the GDS, the    ``build/signoff
                 routed ECO mends capacitance as it mends slew
 g3     76c1920  the routed ECO mends drivers within 10% of their none: the second ECO round
                 capacitance limit, the bump file at offset 0 0   stopped (section 7)
+g4     b79250b  the SRAM clock lead judged on late arrivals, and ``build/signoff/grade_g4``;
+                its delay after the SRAM clock buffer, so the    ``grade_record4`` (a9b3f89),
+                root clock net is not routed again (section 8)   SIGNOFF PASS (section 9)
 ====== ======== ================================================ =========================
 
 Run g2 was built again from synthesis, because a check started with the
@@ -180,14 +183,10 @@ synthesis.
 6 Not done
 ==========
 
-The electrical item stays open (``signoff/pending``), so the grade is not
-signed off and release 1.1 waits on a build with the capacitance margin
-that completes (run g3 stopped in its second ECO round, section 7).
-The release itself (a clean clone, all three configurations with
-``--release``, the late change rebuilt and compared) was not run. No extra
-DRC seeds were drawn on the grade. The hand-off views of the grade were
-written and read back (``build/1ghz/views``) but are not yet described in
-``doc/handoff.rst``.
+This section was written after run g2. Run g4 closed the electrical item
+and the grade is signed off (sections 8 and 9); the release, the IR drop
+at the six offsets on g4 and the extra DRC draws are in
+``runs/release_1_1.rst`` and the README.
 
 7 Run g3
 ========
@@ -238,3 +237,158 @@ fixes are for the next build: the walk must end with the stage's error at
 the port, and the lead of banks 0 and 4 must be read in both sessions
 after the first round to find what moved it. Run g3
 has no final database and no sign-off run.
+
+8 Run g4
+========
+
+Run g4 was built in ``build/1ghz`` on a new machine with an empty build
+folder: ``make grade-detail_route`` at commit 1239310 (synthesis to
+``5_route.odb``), then the ECO stage and the rest of ``make grade`` at
+b79250b, whose changes act only in the ECO stage. Its first-round FF
+list (``reports/eco_fast_5_route.txt``) read the same leads as g3's
+(57.42, 38.88, 44.02, 47.81, 55.01, 25.89, 41.50 and 49.73 ps on early
+arrivals), so its database up to ``5_route.odb`` is taken to be g3's;
+the two were not compared byte for byte, since g3's folder is gone.
+
+Cause of g3's second-round stop. A script that prints each bank's mean
+register and macro clock arrivals and the cells from the clock port to a
+macro (run by hand, not committed) was run at SS and FF on g3's
+``5_route.odb`` and, with g3's ECO rerun, on its ``5_eco1.odb``. Banks 0
+and 4 hang their SRAM clock buffers on the root net ``clk_regs``, 100 to
+150 um from the root's BUFx24 at the die's centre. In the first round
+the FF session moved bank 5's buffer from ``clknet_0_clk_regs`` to
+``clk_regs`` for an early-arrival lead of 25.9 ps, and the SS session put
+a delay buffer ahead of bank 0's buffer, also on ``clk_regs``. Both
+changed that net's pins, so the ECO tore up its wire and routed it again
+through the finished layout. The root's own output moved by under 1 ps,
+but its macros came later at FF:
+
+====== =============================== ===============================
+bank   macro arrival at FF, 5_route    after the first round (g3)
+====== =============================== ===============================
+0      146.0 ps                        202.0 ps (one delay buffer)
+4      145.9 ps                        190.1 ps (no change of its own)
+5      179.9 ps                        221.2 ps (tap moved, three delay
+                                       buffers)
+====== =============================== ===============================
+
+Bank 4, which the ECO did not touch, lost 44 ps, so the slower root net
+is the cause; the SS session's three delay buffers for bank 5 came from
+a lead of 153.0 ps that it read with the moved tap not yet routed.
+
+Fixes (b79250b, ``grade_1ghz/eco_settings.tcl``, read by the ECO stage
+alone, through ``FLOW_ECO_SETTINGS``, and part of that stage's stamp, so
+that changing them starts the build again at the ECO):
+
+- ``flow_lead_late``: the FF session judges the lead on late arrivals,
+  as ``make clock-report`` judges it, where the tile's ECO judges it on
+  early arrivals. Bank 5 read 32.3 ps on late arrivals at FF and was left
+  on its tap.
+- ``flow_sram_delay_after_buffer``: a bank over 110 ps at SS takes its
+  delay buffers after its SRAM clock buffer, so that the tree net
+  feeding the bank keeps its pins and its route. The first try put a
+  BUFx2 there, which took 70 ps to drive the two macros' clock pins at FF
+  (bank 0's lead fell to 26.8 ps at FF and 25.2 ps at SS, and the second
+  round stopped on it); the delay is now a copy of the bank's SRAM clock
+  buffer (BUFx4f).
+- The walk up the tree ends with the stage's error FLW 21 at the clock
+  port, where the timer had stopped it first.
+
+The tile's settings give neither variable, and its ECO runs the former
+code. The tile's ECO stage was run again at the release commit for
+release 1.1 and compared (``runs/release_1_1.rst``).
+
+ECO rounds of g4, from the logs in ``build/1ghz/pnr/logs``:
+
+==================================== ================== ==================
+item                                 first round        second round
+==================================== ================== ==================
+drivers within 10% of their          8 (the eight of    0
+capacitance limit, mended            g3)
+nets over the slew limit, mended     27                 0
+setup endpoints under 5 ps           4 (worst -5.2 ps)  0
+hold buffers                         12                 1
+SRAM delay buffers after the buffer  1 (bank 0, 112.4   0 (bank 0 94.4 ps)
+                                     ps at SS)
+nets routed again                    238                20
+==================================== ================== ==================
+
+Sign-off. ``signoff run signoff/vpe_tile_1ghz.toml -j 6``
+(``build/signoff/grade_g4``) passed every check and failed electrical
+only on its pending row, which nothing failed under any more::
+
+    fail pending/*: nothing fails under the pending row vpe_tile_1ghz:electrical: remove the row
+
+The row was removed, and the run of record followed (section 9).
+Figures of g4, each from ``grade_g4`` unless named:
+
+================================ ================ ===========================
+quantity                         g4               note
+================================ ================ ===========================
+setup slack, func SS, TT, FF     +6.1, +148, +212 ps
+hold slack, func SS, TT, FF      +17.8, +12.2,    FF: bank 5 register into
+                                 +5.9 ps          its macro's write data
+setup slack, shift SS            +5,373 ps
+worst capacitance                20.52 fF of      ``_071842_/Y`` at SS
+                                 23.04
+worst slew                       319.2 ps of 320  ``place17495/A`` at SS: 0.8
+                                                  ps of margin
+clock-pin slew at TT             37.9 ps of 60
+port registers from mean clock   12.9 ps of 50    SS
+power on the workload at TT      84.68 mW         estimate (SRAM typical view)
+IR drop, bump file at 0, 0       1.040%, 1.092%   VDD, VSS; estimate
+cells placed, SLVT share         75,235, 1.8%     ``make grade-own-checks``
+hold buffers (on scan paths)     1,955 (31)       ``scripts/count_hold_buffers.tcl``
+clock insertion at SS            386.2 ps         ``make grade-own-checks``
+register skew at SS, TT, FF      35.3, 33.6,      ``make grade-own-checks``
+                                 32.3 ps
+SRAM clock lead at SS            57.3 to 108.5 ps ``make grade-own-checks``
+SRAM clock lead at TT            40.4 to 79.9 ps  ``make grade-own-checks``
+SRAM clock lead at FF            32.3 to 65.4 ps  ``make grade-own-checks``
+views against flat, most kind    setup +3.5 (TT), ``make grade-own-checks``
+                                 hold +6.4 (FF)
+scan shift                       11,432 flops in  ``make grade-own-checks``
+                                 8 chains
+================================ ================ ===========================
+
+The own checks (``make grade-own-checks``) first failed the scan shift:
+the chains shifted all 11,432 flops, but the script counted scan flops in
+the netlist by LVT and RVT names only, and g4's ECO had made 66 flops
+SLVT in its setup step, so it read 11,366. The count now takes SLVT too
+(a9b3f89); the run then passed, and its self-test failed on its broken
+chain. Every other own check passed, and each self-test failed on its
+bad input.
+
+The equivalence check against the late change (finding G2) was run on
+g4's final netlist::
+
+    signoff run signoff/vpe_tile_1ghz.toml -D synth=build/eco_ref/vpe_tile.v \
+      --only equiv --out build/signoff/grade_equiv_eco_g4
+    PASS  equiv        6 of 6 items passed, 48 s
+
+``build/eco_ref/vpe_tile.v`` is a copy of the late change's synthesized
+netlist that ``make eco`` wrote in the release 1.1 clone
+(``runs/release_1_1.rst``): the released RTL with the late change's
+patch, synthesized with the tile's settings. The check compared every
+port, register, clock, reset and macro input with ``scan_en`` held at 0;
+the scan outputs are left out by the check.
+
+Weaknesses seen. Bank 5's SRAM clock lead is 32.3 ps at FF against the
+lower bound of 30, and the slew of ``place17495/A`` is 0.8 ps under its
+limit at SS: both pass with little room, and the ECO keeps no margin on
+either. The ECO's lead rule now differs between the tile (early
+arrivals) and the grade (late arrivals, as the clock report judges).
+
+9 Run of record of the grade
+============================
+
+With ``signoff/pending`` empty, ``signoff run signoff/vpe_tile_1ghz.toml
+--record -j 6`` on g4's database (``build/signoff/grade_record4``, commit
+a9b3f89) ended::
+
+    SIGNOFF PASS vpe_tile_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check wrote the run's 22 figures to ``runs/signoff.csv`` in
+place of g2's and compared none, since the grade had no earlier record.
+Its figures equal those of ``grade_g4`` above: setup +6.1 ps and hold
++5.9 ps worst, power 84.68 mW, 70,959 synthesized cells, wire 830,894 um.
