@@ -164,9 +164,10 @@ G1   a parameter for the bank mapping left the high     every file that release 
      0.858 and 0.150), and any edit of the              lists the bank select made from the late     tile's rebuild from synthesis after the
      released bank select breaks ``make eco``           change's patch                               grade's changes (``runs/grade_1ghz.rst``)
 G2   a changed rounding or a register moved    medium   no register moves; sign-off's equivalence    ``signoff run signoff/vpe_tile_1ghz.toml
-     with its bypass passes the grade's own             check on the grade's configuration with the  -D synth=build/eco/synth/vpe_tile.v
-     equivalence, RTL check and bench                   late change's synthesized netlist as its     --only equiv`` (``runs/grade_1ghz.rst``)
-                                                        reference
+     with its bypass passes the grade's own             check on the grade's configuration with the  -D synth=build/eco_ref/vpe_tile.v
+     equivalence, RTL check and bench                   late change's synthesized netlist as its     --only equiv`` on the signed-off run g4
+                                                        reference                                    (``build/signoff/grade_equiv_eco_g4``,
+                                                                                                     ``runs/grade_1ghz.rst`` section 8)
 G3   the size check allowed 1.5 times the      medium   ``size_ratio = 1.0`` in both limits files    the size check of every sign-off run; the
      100,000-cell ceiling                                                                            tile's 71,129 cells pass
                                                                                                      (``build/signoff/lock17``)

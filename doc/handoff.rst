@@ -210,8 +210,11 @@ constraints (period 1,000 ps, the grade's edge budgets). Its models are
 read back against flat timing at the grade's period by ``make
 grade-own-checks`` (view check with ``VIEW_PERIOD=1000.0``).
 
-The grade is not yet signed off (``runs/grade_1ghz.rst``): its views were
-written and read back on run g2, whose sign-off failed one capacitance
-limit, with no finding over 10 ps at SS, TT or FF, and no views have been
-written for a signed-off database of the grade. A top should not take them
-as hand-off views until the grade's sign-off passes.
+The grade is signed off on its run g4 (``runs/grade_1ghz.rst``, sections
+8 and 9). Its views written on that database were read back against flat
+timing with no finding over 10 ps at SS, TT or FF: most kind on setup
++3.5 ps (TT) and on hold +6.4 ps (FF). They are read as section 2 says for
+the tile's, at the grade's period, with the grade's data input edges
+within the models' ``max_transition``. The grade's clock insertion is
+386.2 ps at SS against the tile's 382.7 ps, so a top that mixes the grades
+in one cluster balances its tree to each tile's own models.
