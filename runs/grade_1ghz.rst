@@ -392,3 +392,27 @@ The record check wrote the run's 22 figures to ``runs/signoff.csv`` in
 place of g2's and compared none, since the grade had no earlier record.
 Its figures equal those of ``grade_g4`` above: setup +6.1 ps and hold
 +5.9 ps worst, power 84.68 mW, 70,959 synthesized cells, wire 830,894 um.
+
+10 IR drop of g4 at the six offsets
+===================================
+
+``make -j 2 grade-ir-offsets`` ran ``--only ir`` on g4's final database
+with a bump file for each of the six offsets of ``runs/grid_offsets.rst``
+(an estimate: the macros' part rests on their typical-only view):
+
+============== ========= ========= ==================================
+offset x, y    VDD       VSS       run
+============== ========= ========= ==================================
+0, 0           1.040%    1.092%    ``build/signoff/grade_ir_0_0``
+0.25, 0.25     0.993%    0.966%    ``build/signoff/grade_ir_0p25_0p25``
+0.5, 0.5       0.995%    0.999%    ``build/signoff/grade_ir_0p5_0p5``
+0.75, 0.75     0.939%    1.024%    ``build/signoff/grade_ir_0p75_0p75``
+0.5, 0         0.996%    0.972%    ``build/signoff/grade_ir_0p5_0``
+0, 0.5         0.931%    1.062%    ``build/signoff/grade_ir_0_0p5``
+============== ========= ========= ==================================
+
+Offset 0, 0 is the worst on both rails, as on g2, so the committed bump
+file of the grade (``signoff/vpe_tile_1ghz.bumps.toml``, offset 0 0)
+stands. The worst place is hold buffer ``hold19909`` at 121.0, 41.9 um on
+both rails at five offsets; at 0, 0.5 VSS peaks at a register clock
+leaf buffer instead.
