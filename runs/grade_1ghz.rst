@@ -294,9 +294,14 @@ that changing them starts the build again at the ECO):
 - The walk up the tree ends with the stage's error FLW 21 at the clock
   port, where the timer had stopped it first.
 
-The tile's settings give neither variable, and its ECO runs the former
-code. The tile's ECO stage was run again at the release commit for
-release 1.1 and compared (``runs/release_1_1.rst``).
+The tile's settings give neither variable, and its ECO takes the former
+branches. Two lines change for the tile too: both ECO sessions find a
+bank's two macros by name instead of through the SRAM clock buffer's
+output net (the same two pins, whose mean does not depend on their
+order), and the walk's new error ends a walk that would have stopped the
+timer before. The tile's ECO stage was not run again with these scripts:
+release 1.1's 850 MHz databases were built at 1239310, before them
+(``runs/release_1_1.rst``).
 
 ECO rounds of g4, from the logs in ``build/1ghz/pnr/logs``:
 

@@ -1,0 +1,200 @@
+=============================================
+Release 1.1
+=============================================
+
+.. ===========================================================================
+.. release_1_1.rst : the tile, the late change and the 1.0 GHz grade built,
+.. signed off and released from clean clones
+.. ===========================================================================
+
+1 What was run
+==============
+
+Release 1.1 adds the 1.0 GHz grade (``vpe_tile_1ghz``) to the tile and
+the late change of release 1.0. Each clone below was made into an empty
+folder, with ``build`` a link to an empty folder and ``HOME`` an empty
+folder, on one machine of 15 cores and 47 GB, each command with its
+pinned thread count. The folders named in this record are the clones'.
+
+Clone A, the 850 MHz databases, cloned at commit 1239310:
+
+1. ``make``: synthesis to GDS of the tile.
+2. Side by side: ``make signoff SIGNOFF_J=6`` and ``make eco eco-signoff
+   SIGNOFF_J=6``.
+3. ``make views eco-views``.
+4. ``git pull`` to f270661, then ``signoff run signoff/vpe_tile.toml
+   --release -j 5 --out build/signoff/release14`` and ``signoff run
+   signoff/vpe_tile_eco.toml --release -j 5 --out
+   build/signoff/eco_release14``.
+
+Clone B, the grade, cloned at commit b79250b:
+
+1. ``make grade``: synthesis to GDS of the grade in ``build/1ghz``.
+2. ``git pull`` to f270661, then ``make grade-signoff SIGNOFF_J=5``
+   (every sign-off check of ``signoff/vpe_tile_1ghz.toml``, then the
+   grade's own checks with their self-tests).
+3. ``make grade-views``.
+4. ``signoff run signoff/vpe_tile_1ghz.toml --release -j 5 --out
+   build/signoff/grade_release1``.
+
+Clone C, release 1.0 (commit af65dd7), for the comparison of section 4:
+``make``, ``make eco`` and ``make views eco-views``.
+
+The commits after 1239310 change no file that the tile or the late change
+builds from but the two ECO scripts, ``flow/scripts/eco.tcl`` and
+``eco_fast.tcl`` (b79250b), and the flow's make file, which passes the
+grade's ECO settings. Their new branches act only where a grade's ECO
+settings select them; for the tile, both sessions now find a bank's two
+macros by name rather than through its SRAM clock buffer's net (the same
+two pins), and the tap walk ends with the stage's error at the clock
+port, where it would have stopped the timer before. Clone A's databases
+were built before these changes, and its tile's ECO stage was not run
+again with them. The commits after b79250b change no file that the grade
+builds from: they remove the grade's pending row, let the scan shift
+script count SLVT scan flops, and add records. ``signoff/pending`` is
+empty at f270661.
+
+The lock check is not applicable in a clone, which has no locked copy of
+the limits beside it; in the project's checkout it passed in the runs of
+record.
+
+2 Times
+=======
+
+Several commands ran side by side, and clone C's builds ran beside them
+on the same cores, so the minutes are each command's own and include
+waiting on the others.
+
+========================================= ======== =======================================
+command                                   minutes  note
+========================================= ======== =======================================
+A ``make``                                74       18:03 to 19:17
+A ``make signoff SIGNOFF_J=6``            67       19:46 to 20:53
+A ``make eco eco-signoff SIGNOFF_J=6``    98       19:46 to 21:24
+A ``make views eco-views``                7        the mode SDCs, the rest was built
+A tile release run                        39       22:19 to 22:58
+A late change release run                 33       23:03 to 23:36
+B ``make grade``                          93       20:47 to 22:20
+B ``make grade-signoff SIGNOFF_J=5``      76       22:20 to 23:36
+B ``make grade-views``                    3        the mode SDCs, the rest was built
+B grade release run                       37       23:40 to 00:17
+========================================= ======== =======================================
+
+3 Verdicts
+==========
+
+================================================ ==========================================
+run (clone's ``build/signoff``)                  verdict
+================================================ ==========================================
+A ``full`` (``make signoff``, tile)              SIGNOFF PASS, 28 passed; not applicable:
+                                                 lock, frozen, antenna, rebuilt, levels,
+                                                 faults
+A ``eco_full`` (``make eco-signoff``)            SIGNOFF PASS, 29 passed; not applicable:
+                                                 lock, antenna, rebuilt, levels, faults
+A ``release14`` (tile, ``--release``)            SIGNOFF PASS, 28 passed, release bars met,
+                                                 record 24 of 24
+A ``eco_release14`` (late change, ``--release``) SIGNOFF PASS, 29 passed, release bars met,
+                                                 record 24 of 24
+B ``grade_full`` (``make grade-signoff``)        SIGNOFF PASS, 28 passed; not applicable:
+                                                 lock, frozen, antenna, rebuilt, levels,
+                                                 faults
+B ``grade_release1`` (grade, ``--release``)      SIGNOFF PASS, 28 passed, release bars met,
+                                                 record 24 of 24
+A tile and late change own checks                all passed, each self-test failed on its
+                                                 bad input
+B grade own checks                               all passed, each self-test failed on its
+                                                 bad input; views read back at SS, TT and
+                                                 FF with no finding
+================================================ ==========================================
+
+The record checks of the release runs compared each run's figures with
+``runs/signoff.csv``: the tile's and the late change's with the rows of
+release 1.0's runs of record, the grade's with those of its run of
+record on g4 (``build/signoff/grade_record4`` in the project's checkout).
+
+4 The databases against release 1.0
+===================================
+
+Clone A's databases and views were compared with clone C's, which are
+release 1.0's built again from a clean clone of af65dd7 (release 1.0's
+own folders are not on this machine). Files were compared by md5; the
+GDS files record by record, with the dates of BGNLIB and BGNSTR set aside
+(a short script run by hand, not committed, which reported a difference
+when given the grade's GDS against the tile's); the synthesized netlists
+with the source paths of their attributes set aside.
+
+========================================= ==========================================
+compared                                  result
+========================================= ==========================================
+tile: ``5_route.odb``, ``6_final.odb``,   identical
+DEF, netlist
+tile: GDS                                 16,411,944 records, the same but for the
+                                          dates of 157 (BGNLIB, BGNSTR)
+tile: synthesized netlist                 identical but for the source paths in
+                                          its attributes
+late change and views of both            not yet compared: clone C's ``make eco``
+                                          and ``make views eco-views`` were still
+                                          running when this was written
+========================================= ==========================================
+
+5 The grade's clean clone against run g4
+========================================
+
+Clone B's grade databases were compared with those of run g4 in the
+project's checkout, which built ``5_route.odb`` at 1239310 and the ECO
+stage on at b79250b:
+
+========================================= ==========================================
+compared                                  result
+========================================= ==========================================
+``6_final.odb``, ``6_final.def``,         identical (md5)
+``6_final.v``
+========================================= ==========================================
+
+So the grade's figures of ``runs/grade_1ghz.rst`` (run g4) are those of
+the release.
+
+6 DRC draws on the grade
+========================
+
+Sign-off's DRC runs the deck on a draw of 89 window clips of the die's
+441 windows (87 windows). Beside the runs of record, draws with ``--seed``
+ran on g4's final database in the project's checkout, each ``signoff run
+signoff/vpe_tile_1ghz.toml --only drc --seed N -j 2`` with its own
+``--out``, and ``scripts/drc_windows.py`` counted the windows drawn:
+
+=================================== ======= ==================================
+run (project's ``build/signoff``)   windows windows drawn together
+=================================== ======= ==================================
+``grade_record4`` (no seed)         87      87
+``grade_drc_seed1``                 87      149
+=================================== ======= ==================================
+
+Every draw passed. The draws went on only as far as the session's time
+allowed, so the windows not drawn were never checked by the deck; the
+router's own check of the whole die found no violation after each
+routing session.
+
+7 What stays open
+=================
+
+- The release was made from three clones at three commits, not from one
+  clone at the release commit: the 850 MHz databases were built at
+  1239310, the grade at b79250b, and the release runs ran at f270661.
+  The files the tile and the late change build from changed after
+  1239310 only in the ECO stage's scripts, behind the grade's settings
+  (section 1), and the tile's ECO stage was not run again with them.
+- Clone C's build was stopped three times by the kernel for want of
+  memory while it routed beside the release runs, and was started again
+  from its global route each time; its results come from the run that
+  completed.
+- The project's CI was not timed on a clean clone for this release; its
+  last run, on 1239310, passed in 1,095 s.
+- The grade's open items of ``runs/grade_1ghz.rst`` (bank 5's SRAM clock
+  lead of 32.3 ps at FF, a slew 0.8 ps under its limit, 1,955 hold
+  buffers) and the tile's of the README stand.
+- DRC rests on the draws of section 6 for the grade and on the seven
+  draws of each 850 MHz database (``runs/release_1_0.rst``); the windows
+  never drawn were not checked by the deck. The SRAM's typical-only view
+  makes every path through a macro, the macro part of power and the drop
+  estimates.
