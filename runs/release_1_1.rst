@@ -132,9 +132,20 @@ tile: GDS                                 16,411,944 records, the same but for t
                                           dates of 157 (BGNLIB, BGNSTR)
 tile: synthesized netlist                 identical but for the source paths in
                                           its attributes
-late change and views of both            not yet compared: clone C's ``make eco``
-                                          and ``make views eco-views`` were still
-                                          running when this was written
+late change: ``6_final.odb``, DEF,        identical
+netlist
+late change: GDS                          16,421,204 records, the same but for the
+                                          dates of 160 (BGNLIB, BGNSTR)
+late change: synthesized netlist          identical but for the source paths in
+                                          its attributes
+late change record                        ``runs/late_change_cells.txt`` written
+(``runs/late_change_cells.txt``)          again by ``make eco`` in both clones,
+                                          identical
+views of both: early and late Liberty at  identical
+SS, TT and FF, LEF, netlist, mode SDCs
+views of both: GDS                        the same records as the databases' GDS,
+                                          but for the same dates
+views of both: SPEF at SS, TT and FF      identical but for the date line
 ========================================= ==========================================
 
 5 The grade's clean clone against run g4
@@ -168,6 +179,7 @@ run (project's ``build/signoff``)   windows windows drawn together
 =================================== ======= ==================================
 ``grade_record4`` (no seed)         87      87
 ``grade_drc_seed1``                 87      149
+``grade_drc_seed2``                 88      192
 =================================== ======= ==================================
 
 Every draw passed. The draws went on only as far as the session's time
@@ -188,8 +200,10 @@ routing session.
   memory while it routed beside the release runs, and was started again
   from its global route each time; its results come from the run that
   completed.
-- The project's CI was not timed on a clean clone for this release; its
-  last run, on 1239310, passed in 1,095 s.
+- ``.ci/run`` from a clean clone of d1e69f4 (the records after
+  f270661), with an empty HOME and an empty environment but PATH and
+  ``PYTHON_EXE``, passed in 657 s on this machine while clone C and a
+  DRC draw ran beside it; the project's CI passed in 1,095 s on 1239310.
 - The grade's open items of ``runs/grade_1ghz.rst`` (bank 5's SRAM clock
   lead of 32.3 ps at FF, a slew 0.8 ps under its limit, 1,955 hold
   buffers) and the tile's of the README stand.
