@@ -398,6 +398,13 @@ place of g2's and compared none, since the grade had no earlier record.
 Its figures equal those of ``grade_g4`` above: setup +6.1 ps and hold
 +5.9 ps worst, power 84.68 mW, 70,959 synthesized cells, wire 830,894 um.
 
+The routed layout of g4, written by ``make grade-final_report``
+(``flow/scripts/report_final.tcl``) and copied from
+``build/1ghz/pnr/reports/routed.png``:
+
+.. image:: grade_1ghz_routed.png
+   :width: 480px
+
 10 IR drop of g4 at the six offsets
 ===================================
 
