@@ -180,7 +180,12 @@ run (project's ``build/signoff``)   windows windows drawn together
 ``grade_record4`` (no seed)         87      87
 ``grade_drc_seed1``                 87      149
 ``grade_drc_seed2``                 88      192
+``grade_drc_seed3``                 89      211
 =================================== ======= ==================================
+
+The third seed added 19 windows where the first two added 62 and 43; a
+fourth was started and stopped unfinished at the session's end, so it
+judged nothing. 230 of the grade's 441 windows were never drawn.
 
 Every draw passed. The draws went on only as far as the session's time
 allowed, so the windows not drawn were never checked by the deck; the
