@@ -184,7 +184,7 @@ run (project's ``build/signoff``)   windows windows drawn together
 =================================== ======= ==================================
 
 The third seed added 19 windows where the first two added 62 and 43; a
-fourth was started and stopped unfinished at the session's end, so it
+fourth was started and stopped unfinished to close this record, so it
 judged nothing. 230 of the grade's 441 windows were never drawn.
 
 Every draw passed. The draws went on only as far as the session's time
