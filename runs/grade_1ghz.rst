@@ -428,3 +428,42 @@ file of the grade (``signoff/vpe_tile_1ghz.bumps.toml``, offset 0 0)
 stands. The worst place is hold buffer ``hold19909`` at 121.0, 41.9 um on
 both rails at five offsets; at 0, 0.5 VSS peaks at a register clock
 leaf buffer instead.
+
+11 Hold buffers by where they lead
+==================================
+
+``scripts/trace_hold_buffers.tcl`` follows each hold buffer forward
+through buffers and gates to the registers, macro pins and ports that it
+reaches, and puts it in the group of the first of them by name. It ran on
+run 9's final database (as clone A of ``runs/release_1_1.rst`` rebuilt
+it, byte for byte release 1.0's) and on g4's::
+
+    CHECK_ODB=build/pnr/6_final.odb openroad -no_init -exit scripts/trace_hold_buffers.tcl
+
+=============================== ======= ======= ======
+group                           run 9   g4      change
+=============================== ======= ======= ======
+lane E1 operand registers       584     698     +114
+DMA queue descriptor            24      63      +39
+bundle link (ports)             108     131     +23
+scan inputs                     24      31      +7
+other                           10      14      +4
+SRAM inputs                     2       1       -1
+memory network input (ports)    497     494     -3
+return channel (ports)          328     285     -43
+ring wraps (ports)              255     238     -17
+total                           1,832   1,955   +123
+=============================== ======= ======= ======
+
+The scan group gives the counts of ``scripts/count_hold_buffers.tcl``
+(24 and 31). The rise lies in paths between registers inside the tile:
+the lanes' E1 operand registers, which the register file's read and the
+bypass feed, and the DMA queue's descriptor. Their short paths run
+through the same logic at both grades; the grade maps it to LVT cells
+(88% of its cells, against about 25% in run 9), which are faster at
+every corner and so leave the shortest paths further under their hold
+requirement at FF. That reading comes from the Vt shares and the groups
+above; the paths' hold slack before repair was not compared. The
+port-fed groups fell by 63 buffers; their input budgets for hold are the
+same at both grades (a minimum input delay of 0), and the fall was not
+traced further.
