@@ -12,6 +12,8 @@
 #
 # usage: $PYTHON_EXE scripts/drc_windows.py --def build/eco/pnr/6_final.def \
 #          --record runs/late_change_cells.txt build/signoff/eco3 ...
+# (without --record, for a database with no late change record, it counts
+# the windows alone)
 
 import argparse
 import glob
@@ -78,12 +80,14 @@ def drawn(folder, pitch):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the database the runs judged")
-    parser.add_argument("--record", required=True, help="record of the late change")
+    parser.add_argument("--record", help="record of the late change; without it, no cell is counted")
     parser.add_argument("runs", nargs="+", help="sign-off run folders")
     arguments = parser.parse_args()
 
-    with open(arguments.record) as stream:
-        names = set(CHANGED.findall(stream.read()))
+    names = set()
+    if arguments.record:
+        with open(arguments.record) as stream:
+            names = set(CHANGED.findall(stream.read()))
     side, cells = die_and_cells(arguments.def_file, names)
     if len(cells) != len(names):
         sys.exit("%d of %d changed cells not found in %s" % (len(names) - len(cells), len(names), arguments.def_file))
