@@ -96,7 +96,9 @@ record                            decision
 ``grade_1ghz.rst``                the 1.0 GHz grade's routed builds g1 to g4, its
                                   sign-off runs, power of both grades, IR drop at
                                   six bump offsets, and what is open
-``release_1_1.rst``               release 1.1 from clean clones: the tile, the late
-                                  change and the grade, their release runs, and the
-                                  850 MHz databases against release 1.0's
+``release_1_1.rst``               release 1.1 from one clean clone: the tile, the
+                                  late change and the grade, their release runs, the
+                                  850 MHz databases against release 1.0's, the DRC
+                                  draws of the grade, and the first release run
+                                  from three clones
 ================================= ==================================================

@@ -299,9 +299,11 @@ branches. Two lines change for the tile too: both ECO sessions find a
 bank's two macros by name instead of through the SRAM clock buffer's
 output net (the same two pins, whose mean does not depend on their
 order), and the walk's new error ends a walk that would have stopped the
-timer before. The tile's ECO stage was not run again with these scripts:
-release 1.1's 850 MHz databases were built at 1239310, before them
-(``runs/release_1_1.rst``).
+timer before. The first release run of release 1.1 built the 850 MHz
+databases at 1239310, before these scripts; the release run from one
+clone of a091a60 ran the tile's ECO stage with them, and its final
+database came out byte for byte release 1.0's (``runs/release_1_1.rst``,
+section 4).
 
 ECO rounds of g4, from the logs in ``build/1ghz/pnr/logs``:
 
@@ -435,8 +437,9 @@ leaf buffer instead.
 ``scripts/trace_hold_buffers.tcl`` follows each hold buffer forward
 through buffers and gates to the registers, macro pins and ports that it
 reaches, and puts it in the group of the first of them by name. It ran on
-run 9's final database (as clone A of ``runs/release_1_1.rst`` rebuilt
-it, byte for byte release 1.0's) and on g4's::
+run 9's final database (as the first release run's clone A of
+``runs/release_1_1.rst`` rebuilt it, byte for byte release 1.0's) and on
+g4's::
 
     CHECK_ODB=build/pnr/6_final.odb openroad -no_init -exit scripts/trace_hold_buffers.tcl
 

@@ -25,6 +25,7 @@ import klayout.db as db
 
 # The die holds 21 x 21 windows; sign-off names the count in its note.
 WINDOWS_PER_SIDE = 21
+MACRO = "fakeram_256x64"
 CHANGED = re.compile(r"^(?:added|resized|spare|moved)\s+(\S+)", re.M)
 
 
@@ -55,6 +56,51 @@ def die_and_cells(path, names):
     return (side[0] / units, side[1] / units), {name: (x / units, y / units) for name, (x, y) in places.items()}
 
 
+def macro_boxes(path, lef):
+    """The placed outlines of the SRAM macros, in um, from the DEF and the
+    macro's SIZE in its LEF (both orientations of the die keep it)."""
+    size = None
+    with open(lef) as stream:
+        for line in stream:
+            found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if found:
+                size = (float(found.group(1)), float(found.group(2)))
+                break
+    if size is None:
+        sys.exit("%s: no SIZE line" % lef)
+    boxes = []
+    units = None
+    section = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section and MACRO in line:
+                where = re.search(r"\( (-?\d+) (-?\d+) \) (\S+)", line)
+                if not where:
+                    sys.exit("%s: a macro without a placement: %s" % (path, line.strip()))
+                x, y = int(where.group(1)) / units, int(where.group(2)) / units
+                width, height = size if where.group(3) in ("N", "S", "FN", "FS") else size[::-1]
+                boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        sys.exit("%s: no %s placed" % (path, MACRO))
+    return boxes
+
+
+def macro_share(place, pitch, boxes):
+    """The share of one window that the macros cover."""
+    x0, y0 = place[0] * pitch[0], place[1] * pitch[1]
+    x1, y1 = x0 + pitch[0], y0 + pitch[1]
+    area = 0.0
+    for a0, b0, a1, b1 in boxes:
+        area += max(0.0, min(x1, a1) - max(x0, a0)) * max(0.0, min(y1, b1) - max(y0, b0))
+    return area / (pitch[0] * pitch[1])
+
+
 def drawn(folder, pitch):
     """The grid places of the windows one run drew. A clip holds whole
     shapes that cross it, so its place is taken from its narrowest layer
@@ -81,6 +127,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the database the runs judged")
     parser.add_argument("--record", help="record of the late change; without it, no cell is counted")
+    parser.add_argument("--macro-lef", help="the SRAM macro's LEF; with it, the windows are counted by how much of them the macros cover")
     parser.add_argument("runs", nargs="+", help="sign-off run folders")
     arguments = parser.parse_args()
 
@@ -109,6 +156,18 @@ def main():
         sum(len(holding[place]) for place in union & set(holding))))
     print("windows of the die %d, holding changed cells %d, changed cells %d"
           % (WINDOWS_PER_SIDE ** 2, len(holding), len(cells)))
+    if arguments.macro_lef:
+        boxes = macro_boxes(arguments.def_file, arguments.macro_lef)
+        counts = {}
+        for i in range(WINDOWS_PER_SIDE):
+            for j in range(WINDOWS_PER_SIDE):
+                share = macro_share((i, j), pitch, boxes)
+                kind = "all macro" if share > 0.999 else ("part macro" if share > 0 else "no macro")
+                total, seen = counts.get(kind, (0, 0))
+                counts[kind] = (total + 1, seen + ((i, j) in union))
+        for kind in ("no macro", "part macro", "all macro"):
+            total, seen = counts.get(kind, (0, 0))
+            print("windows with %-10s %4d, drawn %4d, never drawn %4d" % (kind, total, seen, total - seen))
     for place in sorted(set(holding) - union):
         print("not drawn: window %d,%d with %s" % (place[0], place[1], ", ".join(sorted(holding[place]))))
 
