@@ -170,7 +170,7 @@ views: GDS                                the database's GDS (md5)
 ========================
 
 Sign-off's DRC runs the deck on a draw of 89 window clips of the die's
-441 windows (87 to 89 windows). Beside the runs of record, draws with
+441 windows (87 to 89 windows). Beside the run of record, draws with
 ``--seed`` ran on g4's final database in the project's checkout, each
 ``signoff run signoff/vpe_tile_1ghz.toml --only drc --seed N`` with its
 own ``--out``, and ``scripts/drc_windows.py`` counted the windows drawn:
@@ -186,13 +186,40 @@ run (project's ``build/signoff``)   windows windows drawn together
 ``grade_drc_seed5``                 89      249
 ``grade_drc_seed6``                 89      260
 ``grade_drc_seed7``                 87      267
-@@DRC8@@
+``grade_drc_seed8``                 89      271
+``grade_drc_seed9``                 88      275
+``grade_drc_seed10``                89      280
+``grade_drc_seed11``                87      281
+``grade_drc_seed12``                88      285
+``grade_drc_seed13``                88      287
+``grade_drc_seed14``                89      288
+``grade_drc_seed15``                89      290
+``grade_drc_seed16``                88      290
+``grade_drc_seed17``                89      291
+``grade_drc_seed18``                89      291
+``grade_drc_seed19``                88      291
 =================================== ======= ==================================
 
 Every draw passed. The first start of seed 4 and one of seed 5 were
 stopped unfinished (the kernel for want of memory, and by hand to make
 room during two detailed routes) and judged nothing; both ran again in
-full. @@DRCTAIL@@ The windows not drawn were never checked by the deck;
+full. The draws stopped adding windows: the last six added 1, 2, 0, 1, 0
+and 0, and the twenty drew 291 of the 441 windows together.
+``scripts/drc_windows.py --macro-lef`` counts them by how much of each
+window the SRAM macros cover:
+
+=================== ======= ===== ===========
+window              windows drawn never drawn
+=================== ======= ===== ===========
+no macro            261     231   30
+part macro          150     60    90
+all macro           30      0     30
+=================== ======= ===== ===========
+
+So sign-off's draw favours windows of logic alone and never took one that
+a macro covers whole; the 150 windows never drawn are mostly at the
+macros' edges and over them, where the deck would judge the macros' LEF
+pins and the logic beside them. The windows not drawn were never checked by the deck;
 the router's own check of the whole die found no violation after each
 routing session.
 
