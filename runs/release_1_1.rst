@@ -35,9 +35,10 @@ count. The folders named in this record are the clone's.
 
 ``make signoff``, ``make eco-signoff`` and ``make grade-signoff`` each run
 every sign-off check of their configuration and then the own checks with
-their self-tests. The commits after a091a60 change documents and add two
+their self-tests. The commits after a091a60 change documents, add two
 scripts that no build reads (``scripts/trace_hold_buffers.tcl``,
-``scripts/compare_gds.py``). ``signoff/pending`` is empty at a091a60. The
+``scripts/compare_gds.py``) and extend the report
+``scripts/drc_windows.py``. ``signoff/pending`` is empty at a091a60. The
 lock check is not applicable in a clone, which has no locked copy of the
 limits beside it; in the project's checkout it passed in the runs of
 record.
