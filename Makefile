@@ -168,3 +168,4 @@ clean:
 
 -include eco/eco.mk
 -include grade_1ghz/grade.mk
+-include lowpower/lp.mk

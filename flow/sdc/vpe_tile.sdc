@@ -28,10 +28,11 @@ if {$sdc_mode ni {func shift flow}} {
 # Grade
 # =============================================================================
 
-# VPE_GRADE selects the 850 MHz tile or the 1.0 GHz grade. An input budget of
-# the grade is the tile's scaled by 1,000/1,176 and rounded up, and an output
-# to a neighbour is the period less 35 ps less that neighbour's input budget.
-# Only the tile's flow keeps a bank-select margin, for its late change.
+# VPE_GRADE selects the 850 MHz tile, the 1.0 GHz grade or the low-power
+# tile (lp), which has the tile's period and budgets. An input budget of the
+# grade is the tile's scaled by 1,000/1,176 and rounded up, and an output to a
+# neighbour is the period less 35 ps less that neighbour's input budget. Only
+# the tile's flow keeps a bank-select margin, for its late change.
 if {[info exists ::env(VPE_GRADE)]} {
   set sdc_grade $::env(VPE_GRADE)
 } elseif {[info exists ::VPE_GRADE]} {
@@ -44,6 +45,7 @@ if {[info exists ::env(VPE_GRADE)]} {
 set grades {
   850mhz  {   1176    420      721       470        671         530      590      640    80 }
   1ghz    {   1000    358      607       400        565         451      502      545    0  }
+  lp      {   1176    420      721       470        671         530      590      640    0  }
 }
 if {![dict exists $grades $sdc_grade]} {
   error "vpe_tile.sdc: unknown grade $sdc_grade"
@@ -158,4 +160,15 @@ if {$sdc_mode eq "flow" && $bank_select_margin > 0} {
   set bank_select_ends [get_pins -hierarchical {*u_bank*enable_q*/D *u_store.lsu_bank_m*/D *u_store.dma_bank_m*/D}]
   set_max_delay [expr {$clock_period - $bank_select_margin}] -to $bank_select_ends
   set_max_delay [expr {$clock_period - $bank_select_margin}] -from [get_cells -hierarchical {*u_mem_pipe.lsu_word*}]
+}
+
+# The low-power tile's banks load their row and data registers through a
+# clock gate enabled by the bank select of the next cycle, the same decode
+# that feeds the bank enables. The gate's clock runs ahead of its registers by
+# its own delay and a buffer level, and its enable setup is about twice a
+# flop's, so the flow holds those enable pins 130 ps inside the period, in
+# place of the tile's bank-select margin. Sign-off times them by the gating
+# check at the full period.
+if {$sdc_mode eq "flow" && $sdc_grade eq "lp"} {
+  set_max_delay [expr {$clock_period - 130}] -to [get_pins -hierarchical {*u_bank*u_data_gate*/ENA}]
 }

@@ -1,0 +1,69 @@
+# =============================================================================
+# lp.mk : build, checks, sign-off and views of the low-power tile
+# =============================================================================
+
+LP_DIR    := build/lp
+LP_CONFIG := signoff/vpe_tile_lp.toml
+LP_TREE   := $(LP_DIR)/tree
+
+# The tile's own patch, applied to copies after the late change's bank select.
+LP_PATCHES := eco/bank_select_xor.patch lowpower/power_gates.patch
+
+# The files that the two patches change, which the design file and the
+# synthesis settings take from the patched tree.
+LP_CHANGED := $(sort $(shell sed -n 's|^+++ b/rtl/\([^[:space:]]*\).*|\1|p' $(LP_PATCHES)))
+
+# The flow's rules build the tile in its own folder, with its own synthesis
+# sources and the tile's settings, and with the low-power constraints (no
+# bank-select margin; the row and data gates' enables held instead).
+LP_SOURCES := $(sort $(wildcard rtl/*.sv)) $(LP_PATCHES) flow/config.mk lowpower/config.mk
+
+LP_MAKE = $(MAKE) --no-print-directory \
+            SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr VIEW_DIR=$(LP_DIR)/views \
+            FLOW_CONFIG=lowpower/config.mk FLOW_SETTINGS=lowpower/settings.tcl \
+            FLOW_ECO_SETTINGS=lowpower/eco_settings.tcl VPE_GRADE=lp \
+            SYNTH_SOURCES="$(LP_SOURCES)" SYNTH_PREREQUISITES=$(LP_TREE)/.patched
+
+.PHONY: lp lp-synth lp-place lp-views lp-tree
+
+lp:       ; $(LP_MAKE) $(LP_DIR)/pnr/6_final.gds
+lp-synth: ; $(LP_MAKE) synth
+lp-place: ; $(LP_MAKE) place place_report
+lp-views: ; $(LP_MAKE) views
+
+# =============================================================================
+# Patched tree
+# =============================================================================
+
+# The whole RTL is copied and patched; the design file names only the
+# changed files from it. Its stamp holds the checksums of the sources and
+# patches, so a kept build folder is made again only when they change.
+lp-tree: $(LP_TREE)/.patched
+
+$(eval $(call stamp,tree,$(sort $(wildcard rtl/*.sv)) $(LP_PATCHES),$(LP_DIR)/stamps))
+$(LP_TREE)/.patched: $(LP_DIR)/stamps/tree.md5
+	rm -rf $(LP_TREE) && mkdir -p $(LP_TREE)
+	cp -r rtl $(LP_TREE)/
+	for file in $(LP_PATCHES); do patch -s -p1 -d $(LP_TREE) < $$file || exit 1; done
+	touch $@
+
+# =============================================================================
+# Design file
+# =============================================================================
+
+# The committed lowpower/design.json is generated from design.json (JSON has
+# no comments to say so): every bench run of the tile and the late change,
+# the tile's period, and the patched files in place of those they replace.
+LP_DESIGN_ARGS = --config lowpower/config.mk \
+                 $(foreach file,$(LP_CHANGED),--replace rtl/$(file)=$(LP_TREE)/rtl/$(file))
+
+.PHONY: lp-design lp-design-write
+
+lp-design: $(LP_TREE)/.patched
+	python3 eco/write_design.py $(LP_DESIGN_ARGS) --output lowpower/design.json --check
+
+lp-design-write:
+	python3 eco/write_design.py $(LP_DESIGN_ARGS) --output lowpower/design.json
+
+# Any other flow target of the tile, such as lp-cts or lp-global_route.
+lp-%: ; $(LP_MAKE) $*
