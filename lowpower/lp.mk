@@ -20,8 +20,7 @@ LP_SOURCES := $(sort $(wildcard rtl/*.sv)) $(LP_PATCHES) flow/config.mk lowpower
 
 LP_MAKE = $(MAKE) --no-print-directory \
             SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr VIEW_DIR=$(LP_DIR)/views \
-            FLOW_CONFIG=lowpower/config.mk FLOW_SETTINGS=lowpower/settings.tcl \
-            FLOW_ECO_SETTINGS=lowpower/eco_settings.tcl VPE_GRADE=lp \
+            FLOW_CONFIG=lowpower/config.mk FLOW_SETTINGS=lowpower/settings.tcl VPE_GRADE=lp \
             SYNTH_SOURCES="$(LP_SOURCES)" SYNTH_PREREQUISITES=$(LP_TREE)/.patched
 
 .PHONY: lp lp-synth lp-place lp-views lp-tree
@@ -67,3 +66,4 @@ lp-design-write:
 
 # Any other flow target of the tile, such as lp-cts or lp-global_route.
 lp-%: ; $(LP_MAKE) $*
+-include lowpower/lockstep.mk

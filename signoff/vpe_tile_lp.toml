@@ -6,9 +6,9 @@ include  = ["signoff/vpe_tile_lp.limits.toml", "signoff/vpe_tile.common.toml", "
 design   = "lowpower/design.json"
 patience = 4
 
-# A check of an earlier stage sets odb, the drop at another bump array offset
-# sets bumps, and the drop with 2.0 mW added to every macro sets extra (a
-# file of its own that adds power.macro_mw).
+# A check of an earlier stage sets odb, and the drop at another bump array
+# offset sets bumps. The drop with 2.0 mW added to every macro has a file of
+# its own (vpe_tile_lp_bound.toml).
 [vars]
 synth = "build/lp/synth/vpe_tile.v"
 odb   = "build/lp/pnr/6_final.odb"

@@ -16,15 +16,28 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The builder would put the macros on a tree of their own, clocked well before
 # the registers. They are taken off here and hung on the register tree below.
+# Where a clock gate drives a bank's macros, the gate is taken off instead and
+# keeps its macros.
 set clock_net [$block findNet clk]
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm clk] disconnect
+    set clock_pin [$inst findITerm clk]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      if {[lsearch -exact $macro_gates $gate] < 0} {
+        [$gate findITerm CLK] disconnect
+        lappend macro_gates $gate
+      }
+    } else {
+      $clock_pin disconnect
+    }
     lappend macros $inst
   }
 }
-utl::report "cts: [llength $macros] macro clock pins taken off the tree"
+utl::report "cts: [llength $macros] macro clock pins and [llength $macro_gates] macro clock gates taken off the tree"
 
 # =============================================================================
 # Tree
@@ -179,7 +192,19 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set macro_net [odb::dbNet_create $block ${prefix}_sram_clock]
   $macro_net setSigType CLOCK
   [$buffer findITerm Y] connect $macro_net
-  foreach inst $bank_macros { [$inst findITerm clk] connect $macro_net }
+  set bank_gates [lmap gate $macro_gates {
+    expr {[string match "$prefix.*" [$gate getName]] ? $gate : [continue]}
+  }]
+  if {[llength $bank_gates]} {
+    # buffer -> bank's macro gate -> macros, the gate beside the buffer
+    foreach gate $bank_gates {
+      [$gate findITerm CLK] connect $macro_net
+      $gate setLocation $buffer_x $buffer_y
+      $gate setPlacementStatus PLACED
+    }
+  } else {
+    foreach inst $bank_macros { [$inst findITerm clk] connect $macro_net }
+  }
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
 

@@ -53,6 +53,23 @@ set path_groups [list \
   "ports, outputs"             [list -to [all_outputs]] \
   "all"                        {}]
 
+# Clock gate enables by group, where the design has them beyond the register
+# file's
+set gate_groups [list \
+  "gates, bank macros"         *u_macro_gate*/ENA \
+  "gates, bank row and data"   *u_data_gate*/ENA \
+  "gates, ring receive"        *u_recv.g_entry*/ENA \
+  "gates, ring send"           *u_send.g_entry*/ENA \
+  "gates, DMA descriptors"     *u_dma.g_slot*/ENA \
+  "gates, network queues"      *_queue.g_entry*/ENA \
+  "gates, configuration"       *u_config.u_gate*/ENA \
+  "gates, register file"       *u_regfile.g_entry*/ENA]
+if {[llength [get_pins -quiet -hierarchical *u_macro_gate*/ENA]]} {
+  foreach {title pattern} $gate_groups {
+    lappend path_groups $title [list -to [get_pins -hierarchical $pattern]]
+  }
+}
+
 set channel [open $report_dir/path_groups_place.txt w]
 puts $channel [format "%-28s %10s %10s  %s" group "slack ps" "paths < 0" "worst endpoint"]
 foreach {title arguments} $path_groups {
