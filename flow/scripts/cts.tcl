@@ -17,7 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # The builder would put the macros on a tree of their own, clocked well before
 # the registers. They are taken off here and hung on the register tree below.
 # Where a clock gate drives a bank's macros, the gate is taken off instead and
-# keeps its macros.
+# keeps its macros. The RTL's ICGx1 is then widened to an LVT ICGx4: two macro
+# clock pins load it with 50 fF, over its 46 fF limit, and it took 134 ps to
+# switch them at FF.
 set clock_net [$block findNet clk]
 set macros {}
 set macro_gates {}
@@ -29,6 +31,7 @@ foreach inst [$block getInsts] {
       set gate [$driver getInst]
       if {[lsearch -exact $macro_gates $gate] < 0} {
         [$gate findITerm CLK] disconnect
+        $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
         lappend macro_gates $gate
       }
     } else {
@@ -153,6 +156,18 @@ proc clock_driver_net {net} {
   return [$input getNet]
 }
 
+proc behind_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+}
+
 proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
@@ -171,9 +186,14 @@ for {set bank 0} {$bank < 8} {incr bank} {
     expr {[string match "$prefix.*" [$inst getName]] ? $inst : [continue]}
   }]
 
-  # common leaf: the tree net that most of the bank's registers hang on
+  # common leaf: the tree net that most of the bank's free registers hang on.
+  # A register behind a clock gate is left out, since the macros must not
+  # tap a gated branch.
   set leaves {}
-  foreach inst $registers { dict incr leaves [[[$inst findITerm CLK] getNet] getName] }
+  foreach inst $registers {
+    set net [[$inst findITerm CLK] getNet]
+    if {![behind_gate $net]} { dict incr leaves [$net getName] }
+  }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
   set register_arrival [mean [lmap pin $register_pins {early_arrival $pin}]]
 
