@@ -146,22 +146,25 @@ reset-xcheck-selftest:
 
 # continuous integration: the bench with mutants beside the flow through
 # global placement, then the early sign-off of the placed database, and the
-# 1.0 GHz grade's bench and early sign-off alongside
+# 1.0 GHz grade's and the low-power tile's checks alongside
 ci:
 	bash .ci/run
 
 ci-checks:
-	@mkdir -p build/ci && rm -f build/ci/bench.rc build/ci/grade.rc
+	@mkdir -p build/ci && rm -f build/ci/bench.rc build/ci/grade.rc build/ci/lp.rc
 	@( $(MAKE) --no-print-directory ci-bench > build/ci/bench.log 2>&1; echo $$? > build/ci/bench.rc ) &
 	@( $(MAKE) --no-print-directory grade-ci > build/ci/grade.log 2>&1; echo $$? > build/ci/grade.rc ) &
+	@( $(MAKE) --no-print-directory lp-ci > build/ci/lp.log 2>&1; echo $$? > build/ci/lp.rc ) &
 	$(MAKE) --no-print-directory flow_ci
 	signoff run $(CONFIG) --early build/pnr/3_gpl.odb -j 4 --out build/signoff/early
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
-	@while [ ! -f build/ci/bench.rc ] || [ ! -f build/ci/grade.rc ]; do sleep 5; done
+	@while [ ! -f build/ci/bench.rc ] || [ ! -f build/ci/grade.rc ] || [ ! -f build/ci/lp.rc ]; do sleep 5; done
 	@tail -n 40 build/ci/bench.log
 	@echo "1.0 GHz grade:"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' build/ci/grade.log || tail -n 20 build/ci/grade.log
+	@echo "low-power tile:"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF|LOCKSTEP|lockstep)' build/ci/lp.log || tail -n 20 build/ci/lp.log
 	@test "$$(cat build/ci/bench.rc)" = 0
 	@test "$$(cat build/ci/grade.rc)" = 0
+	@test "$$(cat build/ci/lp.rc)" = 0
 
 clean:
 	rm -rf build/*

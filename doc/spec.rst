@@ -533,3 +533,80 @@ each macro at its Liberty power alone. The drop is judged at the six bump
 offsets of section 7.4 on the grade's final database, and the grade's bump
 file (``signoff/vpe_tile_1ghz.bumps.toml``) holds the worst. The limit is 2%
 on each rail.
+
+11 Low-power tile
+=================
+
+11.1 Function
+-------------
+
+The low-power tile (``vpe_tile_lp``) is the late change's function at 850
+MHz with clock gates on the macros by bank and on the wide registers that
+load far less often than they are clocked. Every output port carries in
+every cycle what the late change's RTL carries for the same inputs, data
+beside a deasserted valid included, so a cluster can be built of any of the
+tiles. The outline, pins, macro placement, power grid, bump file, period and
+port budgets are those of release 1.0, the load-to-use latency is 4 and the
+strided rates are those of the late change.
+
+The tile builds from the released sources. Its design file
+(``lowpower/design.json``) lists the released RTL, but for the bank select
+made from the late change's patch and the files of one patch of its own
+(``lowpower/power_gates.patch``), both applied by make to copies in
+``build/lp/tree``. No register moves and no cycle changes. Sign-off's
+equivalence check proves the final netlist against this RTL, and a lockstep
+simulation of every bench run (``make lp-lockstep``) compares every output
+bit of the tile with the late change's RTL in every cycle, in four-state
+values.
+
+11.2 Clock gates
+----------------
+
+Every gate is a ``vpe_clock_gate`` with ``scan_en`` as its test enable, so
+every gated flop and macro is clocked in every shift cycle and stays on its
+scan chain. The gates added to the register file's twelve are listed below.
+
+=========================== ===== ================ =========================================
+group                       gates flops a gate     enable
+=========================== ===== ================ =========================================
+bank macros                 8     two macros       the bank's ``enable_q``
+bank row and data registers 8     136              the bank's select for either port
+ring receive FIFO entries   12    128              capture into that entry
+ring send FIFO entries      8     128              push into that entry
+DMA queue descriptors       8     78               queue write into that slot
+network queue entries       8     162 or 163       push into that entry
+configuration registers     1     19               reset or a CONFIG write
+=========================== ===== ================ =========================================
+
+A macro acts on an edge only when ``ce_in`` is high and holds its read data
+otherwise, so the bank gate, enabled by the register that drives ``ce_in``,
+removes only edges on which the macro does nothing. The row and data
+registers load in the cycle before an access, under the select that also
+sets ``enable_q``. Between accesses they hold, where the released bank
+loaded the DMA port's row and data, but those values reach only the macros
+and only beside a deasserted ``ce_in``, whose edge the bank gate stops. No
+port sees them. The FIFO entries, descriptors, queue entries and
+configuration registers load under the same condition as in the released
+RTL and hold otherwise, so they carry the same value in every cycle. The
+error flags, the pointers and counts, the return channel and the ring
+outgoing registers stay ungated, since they change in most cycles or a port
+sees them.
+
+11.3 Timing and implementation
+------------------------------
+
+The tile takes the tile's flow and settings with the constraints' ``lp``
+grade: the tile's period and budgets, no bank-select margin, and in the flow
+mode a maximum delay of the period less 130 ps to the enable pins of the
+row and data gates. Those gates' clocks run ahead of their registers by
+their own delay and a buffer level, and their enable setup is about twice a
+flop's. Sign-off times every gate's enable by the gating check at the full
+period. It builds in ``build/lp``, with the 756 rows of the tile.
+
+Each bank's gate stands in the bank channel after the bank's SRAM clock
+buffer and drives both macros. The RTL's ICGx1 is widened to an LVT ICGx4
+in the tree stage, since two macro clock pins load it with 50 fF. The lead
+of section 6.1 is measured at the macro pins, after the gate, and the tree
+stage taps the register tree only at nets that no gate drives. Register
+gates are leaves of the tree, balanced against the free registers as the
+register file's are.

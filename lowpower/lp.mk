@@ -64,6 +64,20 @@ lp-design: $(LP_TREE)/.patched
 lp-design-write:
 	python3 eco/write_design.py $(LP_DESIGN_ARGS) --output lowpower/design.json
 
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The design file, the bench and the lockstep with its faulty gate, then the
+# early sign-off of the synthesized netlist against the tile's limits.
+.PHONY: lp-ci
+
+lp-ci: lp-design
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 4 --out build/signoff/lp_ci_bench
+	$(MAKE) --no-print-directory lp-lockstep lp-lockstep-selftest
+	$(LP_MAKE) synth
+	signoff run $(LP_CONFIG) --early $(LP_DIR)/synth/vpe_tile.v -j 4 --out build/signoff/lp_early
+
 # Any other flow target of the tile, such as lp-cts or lp-global_route.
 lp-%: ; $(LP_MAKE) $*
 -include lowpower/lockstep.mk
