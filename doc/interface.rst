@@ -329,6 +329,11 @@ Two accesses meet on a bank when their byte address bits 6:4 are equal, and
 in the late change when bits 6:4 XOR 9:7 are equal. Either mapping is one to
 one, so the outcome of every access is the same and only its cycle differs.
 
+The low-power tile's ports behave as the late change's in every cycle, data
+beside a deasserted valid included. Its clock gates hold only registers that
+no port reads while they hold, so this document describes it without
+exception.
+
 4 Network flits
 ===============
 

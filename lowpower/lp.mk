@@ -78,6 +78,58 @@ lp-ci: lp-design
 	$(LP_MAKE) synth
 	signoff run $(LP_CONFIG) --early $(LP_DIR)/synth/vpe_tile.v -j 4 --out build/signoff/lp_early
 
+# =============================================================================
+# Own checks of the final database
+# =============================================================================
+
+# The tile's own checks and self-tests, each on the low-power files, the reset
+# check of the patched tree, and the lockstep with its faulty gate.
+LP_CHECKS = $(LP_MAKE) FINAL_ODB=$(LP_DIR)/pnr/6_final.odb PDN_ODB=$(LP_DIR)/pnr/2_pdn.odb \
+              CHECK_DIR=$(LP_DIR)/checks VIEW_CHECK_DIR=$(LP_DIR)/view_check
+
+.PHONY: lp-own-checks lp-reset-xcheck lp-signoff
+
+lp-reset-xcheck: $(LP_TREE)/.patched
+	scripts/reset_xcheck.sh $(LP_TREE) $(LP_DIR)/checks/xcheck
+
+lp-own-checks:
+	$(LP_CHECKS) -k check-final check-final-selftest count-cells count-cells-selftest \
+	  clock-report clock-report-selftest scan-shift scan-shift-selftest check-bumps check-bumps-selftest \
+	  view-check view-check-selftest lp-reset-xcheck lp-lockstep lp-lockstep-selftest
+
+# Every check of the command on the tile, then its own checks.
+lp-signoff: lp
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_J) --out build/signoff/lp_full; \
+	  status=$$?; $(MAKE) --no-print-directory -k lp-own-checks && exit $$status
+
+# =============================================================================
+# IR drop at the bump array offsets
+# =============================================================================
+
+# The drop of the final database at the six array offsets of the tile
+# (runs/grid_offsets.rst), on the workload's power and with 2.0 mW added to
+# every macro, each run with a bump file and an output folder of its own
+# (make -j 3 lp-ir-offsets runs three at a time).
+LP_OFFSETS := 0_0 0.25_0.25 0.5_0.5 0.75_0.75 0.5_0 0_0.5
+
+.PHONY: lp-ir-offsets
+
+lp-ir-offsets: $(foreach offset,$(LP_OFFSETS),build/signoff/lp_ir_$(subst .,p,$(offset))/report.json \
+                 build/signoff/lp_bound_ir_$(subst .,p,$(offset))/report.json)
+
+$(LP_DIR)/offsets/bumps_%.toml: $(LP_DIR)/pnr/2_pdn.odb
+	@mkdir -p $(@D)
+	CHECK_ODB=$(LP_DIR)/pnr/2_pdn.odb BUMP_OFFSET="$(subst _, ,$(subst p,.,$*))" \
+	  BUMPS_TOML=$@ $(OPENROAD) scripts/bump_sources.tcl
+
+build/signoff/lp_ir_%/report.json: $(LP_DIR)/pnr/6_final.odb $(LP_DIR)/offsets/bumps_%.toml
+	signoff run $(LP_CONFIG) --only ir -D bumps=$(LP_DIR)/offsets/bumps_$*.toml -j 2 \
+	  --out build/signoff/lp_ir_$* > $(LP_DIR)/offsets/ir_$*.log 2>&1; tail -4 $(LP_DIR)/offsets/ir_$*.log
+
+build/signoff/lp_bound_ir_%/report.json: $(LP_DIR)/pnr/6_final.odb $(LP_DIR)/offsets/bumps_%.toml
+	signoff run signoff/vpe_tile_lp_bound.toml --only ir -D bumps=$(LP_DIR)/offsets/bumps_$*.toml -j 2 \
+	  --out build/signoff/lp_bound_ir_$* > $(LP_DIR)/offsets/bound_ir_$*.log 2>&1; tail -4 $(LP_DIR)/offsets/bound_ir_$*.log
+
 # Any other flow target of the tile, such as lp-cts or lp-global_route.
 lp-%: ; $(LP_MAKE) $*
 -include lowpower/lockstep.mk
