@@ -19,7 +19,7 @@ GROUPS = [
                                  r"u_(row|col)_ring\.u_recv\.g_entry"),
     ("ring send entries",        r"u_(row|col)_ring\.u_send\.(entry\[|g_entry\[\d+\]\.value)",
                                  r"u_(row|col)_ring\.u_send\.g_entry"),
-    ("DMA descriptors",          r"u_memory\.u_dma\.(slot_(node|remote|local|beats|rows|local_stride|remote_stride)\[|g_slot\[)",
+    ("DMA descriptors",          r"u_memory\.u_dma\.(slot_(node|remote|local|beats|rows|local_stride|remote_stride)\[|g_slot\[\d+\]\.\w+_q\[)",
                                  r"u_memory\.u_dma\.g_slot"),
     ("network queue entries",    r"u_memory\.u_net\.u_(request|response)_queue\.(entry\[|g_entry\[\d+\]\.value)",
                                  r"_queue\.g_entry"),
@@ -45,8 +45,9 @@ def read_trees(path):
     trees = {}
     with open(path) as stream:
         reader = csv.DictReader(stream, delimiter="\t")
+        # the database escapes the brackets of bus-like names
         for row in reader:
-            trees[row["instance"]] = row["gate"]
+            trees[row["instance"].replace("\\", "")] = row["gate"].replace("\\", "")
     if not trees:
         sys.exit("power_groups: %s lists no gate" % path)
     return trees

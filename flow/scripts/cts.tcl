@@ -43,6 +43,78 @@ foreach inst [$block getInsts] {
 utl::report "cts: [llength $macros] macro clock pins and [llength $macro_gates] macro clock gates taken off the tree"
 
 # =============================================================================
+# Register gates by location
+# =============================================================================
+
+# A gate over registers spread along a datapath gets a tree of three or four
+# levels of its own, 120 to 150 ps at SS, and the builder then delays the free
+# registers to match it. Where the settings ask for it (flow_gate_cluster_size),
+# each register gate is copied, with the same enable and test enable, for
+# every cluster of that many registers, found by halving the registers' box
+# along its longer side. Each copy stands at its cluster's centre, so that it
+# is a leaf of the tree.
+proc register_clusters {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set xs [lmap inst $sinks { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $sinks { lindex [$inst getLocation] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [register_clusters [lrange $sorted $half end] $size]]
+}
+
+if {[info exists ::flow_gate_cluster_size]} {
+  set copies 0
+  set register_gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $macro_gates $inst] < 0 ? $inst : [continue]}
+  }]
+  foreach gate $register_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] {
+      expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}
+    }]
+    set clusters [register_clusters $sinks $::flow_gate_cluster_size]
+    set index 0
+    foreach cluster $clusters {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $cluster {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+      if {$index == 0} {
+        $gate setLocation {*}$centre
+      } else {
+        set name [$gate getName]_copy$index
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_clk]
+        $copy_net setSigType CLOCK
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach inst $cluster {
+          set clock_pin [$inst findITerm CLK]
+          $clock_pin disconnect
+          $clock_pin connect $copy_net
+        }
+        $copy setLocation {*}$centre
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+    }
+  }
+  detailed_placement
+  global_connect
+  utl::report "cts: [llength $register_gates] register gates, $copies copies added by location"
+}
+
+# =============================================================================
 # Tree
 # =============================================================================
 
