@@ -180,3 +180,24 @@ G5   load-to-use of exactly 4 leaves X no      low      kept as locked: the grad
      DMA side)                                                                                       +5.5 ps after repair
                                                                                                      (``runs/grade_1ghz_trial.rst``)
 ==== ========================================= ======== ============================================ ==========================================
+
+
+7 Review of the low-power tile
+==============================
+
+The plan for the low-power tile was reviewed before its first synthesis in
+the same way. The finding is listed below.
+
+==== ========================================= ======== ============================================ ==========================================
+id   failing case                              severity fix                                          covered by
+==== ========================================= ======== ============================================ ==========================================
+P1   the row and data gates' enables, the bank medium   the flow mode holds those enable pins to     placed timing of the first placement:
+     decode that also feeds the bank enables,           the period less 130 ps in place of the       +39.4 ps under that bound
+     had no room once the 80 ps bank-select             dropped margin; the group is judged at       (``runs/low_power.rst``, section 2);
+     margin was dropped: the gate's setup is            placement and stays ungated if it cannot     build 1 at SS on routed parasitics: +208.8
+     about twice a flop's and its clock runs            close there                                  ps (``scripts/gate_arrivals.tcl``); power
+     80 to 95 ps ahead of the registers                                                              with the gates 32.24 mW
+                                                                                                     (``build/signoff/lp_full``); not yet run:
+                                                                                                     sign-off on a passing database, and the
+                                                                                                     power without the group
+==== ========================================= ======== ============================================ ==========================================

@@ -101,4 +101,7 @@ record                            decision
                                   850 MHz databases against release 1.0's, the DRC
                                   draws of the grade, and the first release run
                                   from three clones
+``low_power.rst``                 the low-power tile: placement by gate group,
+                                  tree-stage fixes, the first build's sign-off,
+                                  power by part and by gate group, and its tree
 ================================= ==================================================

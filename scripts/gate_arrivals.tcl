@@ -3,8 +3,8 @@
 # =============================================================================
 
 # Prints, for each clock gate of CHECK_ODB, its clock pin's arrival, its
-# registers' mean arrival, the spread of the free registers and their mean,
-# and the gate's distance from that mean, in the functional mode at
+# registers' mean and latest arrival, their distance from the free registers'
+# mean and the setup slack of its enable, in the functional mode at
 # CLOCK_CORNER. It judges nothing.
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -40,14 +40,17 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set pin "[$inst getName]/CLK"
   set gate [gate_of [[$inst findITerm CLK] getNet]]
-  if {$gate eq ""} { lappend free [arrival $pin] } else { dict lappend gated $gate [arrival $pin] }
+  set time [arrival $pin]
+  if {![string is double -strict $time] || abs($time) > 1e6} continue
+  if {$gate eq ""} { lappend free $time } else { dict lappend gated $gate $time }
 }
 set free_mean [mean $free]
 puts [format "gate_arrivals: %s at %s, free registers %d, mean %.1f ps, %.1f to %.1f" \
   $odb_file $corner [llength $free] $free_mean [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free]]
-puts [format "%-56s %8s %8s %8s %8s" gate "clock" "mean" "latest" "vs free"]
+puts [format "%-56s %8s %8s %8s %8s %8s" gate "clock" "mean" "latest" "vs free" "enable"]
 foreach gate [lsort [dict keys $gated]] {
   set times [dict get $gated $gate]
-  puts [format "%-56s %8.1f %8.1f %8.1f %8.1f" $gate [arrival "$gate/CLK"] [mean $times] \
-    [tcl::mathfunc::max {*}$times] [expr {[mean $times] - $free_mean}]]
+  puts [format "%-56s %8.1f %8.1f %8.1f %8.1f %8.1f" $gate [arrival "$gate/CLK"] [mean $times] \
+    [tcl::mathfunc::max {*}$times] [expr {[mean $times] - $free_mean}] \
+    [get_property [get_pins "$gate/ENA"] slack_max]]
 }

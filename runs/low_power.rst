@@ -1,0 +1,219 @@
+=============================================
+Low-power tile at 850 MHz
+=============================================
+
+.. ===========================================================================
+.. low_power.rst : runs, causes and fixes of the low-power tile
+.. ===========================================================================
+
+1 Runs
+======
+
+The low-power tile (``vpe_tile_lp``, ``make lp`` in ``build/lp``) is the
+late change's RTL with the clock gates of ``lowpower/power_gates.patch``
+(specification, section 11). Its RTL passed the locked bench on every run
+of the late change's design file with the late change's figures
+(``build/signoff/lp_bench``), and ``make lp-lockstep`` found every output
+bit of the twelve bench runs equal to the late change's in every cycle, in
+four-state values (section 6). The runs below were made in the project's
+checkout at the commits given.
+
+============ ========= ====================================================
+run          commit    what it reached
+============ ========= ====================================================
+synthesis    5cb72a1   61,582 cells, 65 clock gates, 11,422 flops
+placement    5731a47   +25.1 ps setup at SS, every gate group positive
+build 1      572bbf2   GDS; sign-off FAIL on hold (-7.0 ps) and one slew;
+                       own clock report FAIL (skew 66.4 ps, insertion 463.0)
+build 2      d0ea648   started from the floorplan, with copied register gates
+============ ========= ====================================================
+
+Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
+14 for detailed routing, beside other runs.
+
+2 Trial at placement
+====================
+
+Placed timing at SS on estimated parasitics and an ideal clock, in the flow
+mode, is given below by path group (``build/lp/pnr/reports/path_groups_place.txt``).
+The row and data gates are held to the period less 130 ps, so their figure
+is the room under that bound.
+
+============================ ========= =================================================
+group                        slack ps  worst endpoint
+============================ ========= =================================================
+E3 align into E4             +25.1     ``u_lane3.e4_small_aligned[4]``
+A, bank select               +64.4     ``u_bank0.enable_q``
+A, bank input registers      +36.2     ``u_bank0.data_q[80]``
+X, SRAM read to DMA          +154.2    ``u_net.net_out_data[2]``
+ports, inputs                +32.6     ``u_net.net_out_data[58]``
+gates, bank macros           +886.8    ``u_bank6.u_macro_gate``
+gates, bank row and data     +39.4     ``u_bank3.u_data_gate``
+gates, ring receive          +72.6     ``u_row_ring.u_recv.g_entry[3]``
+gates, ring send             +586.9    ``u_col_ring.u_send.g_entry[2]``
+gates, DMA descriptors       +681.6    ``u_dma.g_slot[1]``
+gates, network queues        +391.2    ``u_request_queue.g_entry[3]``
+gates, configuration         +600.1    ``u_config.u_gate``
+gates, register file         +453.1    ``u_regfile.g_entry[5]``
+============================ ========= =================================================
+
+Every group closed at placement, so every group stayed gated. The power
+check cannot measure a placed database ("extraction found no routed net",
+``build/signoff/lp_power_place``), so the savings by group were first
+measured on build 1 (section 4).
+
+3 Tree stage
+============
+
+The first tree stage stopped with "bank 0 finds no tree level 35.0 ps ahead
+of its registers". Two causes were found and fixed in ``flow/scripts/cts.tcl``:
+
+- The stage walks up from the leaf net that most of the bank's registers
+  hang on. With the row and data registers behind their gate, that leaf was
+  below the gate, and the walk ended at the gate. The leaf is now taken
+  from the bank's free registers only, so the macros never tap a gated
+  branch.
+- The bank gate drove both macro clock pins, 50 fF against the ICGx1's
+  46 fF limit, and took 134 ps at FF. The stage widens each bank gate to an
+  LVT ICGx4 (37 ps), places it beside the bank's SRAM clock buffer in the
+  bank channel, and hangs it below that buffer. The lead is then measured
+  at the macro pins, after the gate.
+
+4 Build 1
+=========
+
+``signoff run signoff/vpe_tile_lp.toml`` on build 1 (``build/signoff/lp_full``)
+ended SIGNOFF FAIL with 26 checks passed. Bench, gate-level simulation,
+coverage, mutants, equivalence, RTL, DRC, LVS, routing, clocks, power, IR
+drop and goals passed. It failed on these:
+
+- hold: -7.0 ps at SS from ``row_in_data[41]`` to a row ring receive entry,
+  16 endpoints at SS, 8 at FF;
+- electrical: one input slew of 338.9 ps against 320 ps (``_058247_/A1``);
+- record: no row in ``runs/signoff.csv`` yet, as expected before ``--record``.
+
+Setup was +8.6 ps at SS, +173.9 at TT and +247.4 at FF. The own clock report
+(``scripts/clock_report.tcl``) failed: register skew 66.4 ps at SS and 56.4
+ps at FF against 50, insertion 463.0 ps at SS against 450. The SRAM leads
+passed, 54.2 to 83.9 ps at SS and 43.1 to 71.9 ps at FF. There were 69,027
+placed cells, 0% SLVT, and 4,260 hold buffers (95 on scan paths) against
+run 9's 1,832 (section 5).
+
+Power on the workload at TT, from the power check's figures, is given below
+in mW for release 1.0 (the tile's database rebuilt from a clean clone of
+a091a60, ``signoff run signoff/vpe_tile.toml --only power``, 71.604 mW as
+in run of record 13) and for build 1. Both count each macro at its Liberty
+power alone, so both are estimates.
+
+=============== =========== ======== ========
+part            release 1.0 build 1  saved
+=============== =========== ======== ========
+clock           6.77        3.91     2.86
+sequential      13.05       7.60     5.45
+combinational   12.84       12.62    0.22
+macro           38.95       8.11     30.84
+leakage         2.11        2.12     -0.01
+total           71.60       32.24    39.37
+=============== =========== ======== ========
+
+The 32.24 mW meets the limit of 45 mW. The savings of each group come from
+``scripts/power_groups.py`` on the two runs' ``power/instances.tsv``, with
+the gates and the tree cells below them listed by
+``scripts/gated_trees.tcl``. A group's registers (or macros) are compared by
+name; its gates and gated tree are its cost. The load-enable multiplexers
+that the gates replaced have no names, so their saving falls in the
+combinational part and is not given by group.
+
+======================== ========= ======== ======== ========== ========
+group                    release   build 1  saved    gates and  net
+                         1.0 mW    mW       mW       trees mW   mW
+======================== ========= ======== ======== ========== ========
+bank macros              38.950    8.113    30.837   0.033      30.804
+bank row and data        1.725     0.442    1.283    0.226      1.057
+ring receive entries     1.539     0.158    1.382    0.043      1.339
+ring send entries        1.030     0.088    0.941    0.034      0.907
+DMA descriptors          0.662     0.035    0.627    0.004      0.622
+network queue entries    1.372     0.328    1.044    0.294      0.749
+configuration            0.020     0.000    0.020    0.000      0.020
+======================== ========= ======== ======== ========== ========
+
+The macros fell from 38.95 to 8.11 mW, a little under the 9 mW planned, and
+the register groups saved 4.7 mW net against about 4 mW planned. The
+network queue entries saved least for their size: their gated trees cost
+0.29 mW, since each entry's 162 or 163 registers spread over the east strip.
+The row and data gates saved 1.06 mW, against the 1.5 mW of the plan, as
+their gated trees of about 30 cells each cost 0.23 mW.
+
+The drop at the committed bump file was 0.58% on VDD and 0.77% on VSS. The
+six bump offsets and the bound with 2.0 mW on every macro were not run on
+build 1.
+
+5 Clock tree of build 1
+=======================
+
+``scripts/gate_arrivals.tcl`` on build 1 at SS gives each gated branch's
+arrival against the 4,295 free registers (mean 414.1 ps, 396.6 to 448.7):
+
+========================== ========== ============ ============ ===========
+gates                      gate clock registers'   vs free      enable
+                           pin, ps    mean, ps     mean, ps     slack, ps
+========================== ========== ============ ============ ===========
+ring receive entries       296 to 338 434 to 459   +20 to +45   +9.1
+ring send entries          306 to 320 433 to 449   +19 to +35   +418.8
+network queue entries      290 to 309 431 to 454   +17 to +40   +181.0
+DMA descriptors            319 to 333 435 to 451   +21 to +37   +500.8
+bank row and data          326 to 343 440 to 455   +26 to +40   +208.8
+register file              295 to 296 438 to 448   +24 to +34   +169.2
+========================== ========== ============ ============ ===========
+
+Each register gate drove a tree of its own, an H-tree of three or four
+levels (a root, 8 and 16 buffers) over registers spread along a datapath,
+120 to 150 ps at SS below the gate. The builder then delayed the free
+registers to meet those branches, so insertion rose about 50 ps over run
+9's, and the gated branches still came out 17 to 45 ps late.
+``scripts/trace_hold_buffers.tcl`` sorts build 1's hold buffers by where
+they lead: memory network input 1,029 (run 9: 497), return channel 896
+(328), ring wraps 461 (255), bundle link 246 (108), SRAM inputs 567 (2),
+lane E1 operands 88 (584), scan inputs 95 (24) and other 878 (10). The
+likely cause is the late capture clock of the gated registers and the
+wider spread of arrivals, but the paths were not traced one by one.
+
+Fix (build 2): the tree stage copies each register gate, with the same
+enable and test enable, for every cluster of 20 of its registers, found by
+halving the registers' box along its longer side, and places each copy at
+its cluster's centre (``flow_gate_cluster_size`` in
+``lowpower/settings.tcl``). Each copy is then a leaf of the register tree,
+as a leaf buffer is. The copies load the enable nets more, which the row
+and data gates' 208.8 ps at SS and the ring receive gates' 9.1 ps must
+absorb.
+
+6 Function
+==========
+
+``make lp-lockstep`` simulates every bench run on both RTLs. Verilator runs
+the locked bench with a recorder bound into the tile, which writes the
+tile's inputs and outputs every cycle; Icarus then replays the recorded
+inputs on the low-power RTL and on the late change's RTL with registers and
+macros starting unknown, and compares every output bit in four-state values
+at every falling edge and before every rising edge. All 12 runs were
+identical (3,409 cycles of the workload, 3,612 of ``isa``, 531 to 2,122 of
+the others). ``make lp-lockstep-selftest`` applies
+``tests/cases/lockstep_bad_enable.patch``, a bank data gate enabled by the
+load/store select alone, and the comparison failed on all 12 runs
+(for example ``net_out_valid`` at cycle 276, unknown against 1).
+
+Weaknesses of the comparison: an unknown on both sides compares equal, and
+most of ``net_out_data`` is unknown beside a deasserted valid until a queue
+entry is first written; inputs are never unknown after the first cycle;
+``scan_en`` is low in every run, so the gates' test enable is not
+exercised; and every faulty enable tried also failed the bench itself, so
+the lockstep caught nothing that the bench missed.
+
+7 Open
+======
+
+- Build 2 has not been judged. Its tree, hold, slew and sign-off are open.
+- No ``--record`` run, no row in ``runs/signoff.csv``, no views, no own
+  checks on a passing database, and no drop at the six offsets or with
+  2.0 mW a macro.
+- Release 1.2 is not made.
