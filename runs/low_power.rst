@@ -29,7 +29,10 @@ build 2      d0ea648   started from the floorplan, with copied register gates
 ============ ========= ====================================================
 
 Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
-14 for detailed routing, beside other runs.
+14 for detailed routing, beside other runs. Its routed layout is below.
+
+.. image:: low_power_routed.png
+   :width: 320px
 
 2 Trial at placement
 ====================
