@@ -25,7 +25,8 @@ synthesis    5cb72a1   61,582 cells, 65 clock gates, 11,422 flops
 placement    5731a47   +25.1 ps setup at SS, every gate group positive
 build 1      572bbf2   GDS; sign-off FAIL on hold (-7.0 ps) and one slew;
                        own clock report FAIL (skew 66.4 ps, insertion 463.0)
-build 2      d0ea648   started from the floorplan, with copied register gates
+build 2      d0ea648   tree stage, with copied register gates; worse than
+                       build 1 there, stopped at global route
 ============ ========= ====================================================
 
 Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
@@ -181,14 +182,45 @@ lane E1 operands 88 (584), scan inputs 95 (24) and other 878 (10). The
 likely cause is the late capture clock of the gated registers and the
 wider spread of arrivals, but the paths were not traced one by one.
 
-Fix (build 2): the tree stage copies each register gate, with the same
-enable and test enable, for every cluster of 20 of its registers, found by
-halving the registers' box along its longer side, and places each copy at
-its cluster's centre (``flow_gate_cluster_size`` in
-``lowpower/settings.tcl``). Each copy is then a leaf of the register tree,
-as a leaf buffer is. The copies load the enable nets more, which the row
-and data gates' 208.8 ps at SS and the ring receive gates' 9.1 ps must
-absorb.
+The tree stage of build 1 already showed it: the clock report on its
+``4_cts.odb`` (placement parasitics) gave insertion 458.7 ps and skew
+67.1 ps at SS. The builder's latency balancing inserted 8 delay buffers
+there, against 1 in the tile's tree stage of release 1.1's rebuild.
+
+Build 2 tried a fix in the tree stage (commit d0ea648): each register gate
+was copied, with the same enable and test enable, for every cluster of 20
+of its registers, found by halving the registers' box along its longer
+side, and each copy placed at its cluster's centre, so that it would be a
+leaf of the register tree. The 57 register gates became 437. The result at
+the tree stage was worse:
+
+============================== ============ ============
+tree stage, SS, estimates      build 1      build 2
+============================== ============ ============
+insertion mean, ps             421.2        447.5
+insertion max, ps              458.7        487.3
+register skew, ps              67.1         71.3
+latest register                ring receive ring receive
+                               read pointer read pointer
+delay buffers of the builder's 8            22
+latency balancing
+setup after the stage's repair -5.8         -40.6
+============================== ============ ============
+
+The latest register in both is a free one, so the gated branches alone do
+not set the insertion. The builder balances the gated nets' latency with
+delay buffers ahead of them, and more gated nets brought more of them; the
+copies' branches came out -28.7 to +9.8 ps from the free mean (median 6.8
+ps late). Build 2 was stopped at global route, and the copies were taken
+out of the flow again, so the committed flow builds build 1. A trial of
+the builder's ``-delay_buffer_derate 0`` on build 2's settings still
+inserted 22 delay buffers and was stopped in the tree stage.
+
+The next attempt must bring the free registers' insertion back to the
+tile's (about 380 ps at SS) while the gated branches are leveled, for
+example by building the gated nets' trees first and then the register tree
+with the gates' measured insertion as sink delays, or by moving late gates
+one tree level up, as the ECO stage moves SRAM clock taps. Neither was run.
 
 6 Function
 ==========
@@ -215,8 +247,25 @@ the lockstep caught nothing that the bench missed.
 7 Open
 ======
 
-- Build 2 has not been judged. Its tree, hold, slew and sign-off are open.
-- No ``--record`` run, no row in ``runs/signoff.csv``, no views, no own
-  checks on a passing database, and no drop at the six offsets or with
-  2.0 mW a macro.
+- The tree: register skew 66.4 ps and insertion 463.0 ps at SS on build 1,
+  against 50 and 450 ps, and the hold (-7.0 ps) and slew (338.9 ps) misses
+  that sign-off found. No build passes yet.
+- 4,260 hold buffers against run 9's 1,832.
+- No ``--record`` run, no row in ``runs/signoff.csv``, no view check, no
+  section in the hand-off document, and the own checks ran on build 1 only
+  in part (section 8).
 - Release 1.2 is not made.
+
+8 Own checks and drop on build 1
+================================
+
+These ran on build 1's final database (a copy in ``build/lp_build1``), by
+the scripts directly, since the make targets would build the tile again:
+
+- floorplan check: passed, once it allowed a bank's own row and data gate
+  in its bank channel (the check failed first on the gates of banks 0 to 4,
+  which the placer put beside their registers); it still fails on its bad
+  input;
+- cell counts: 69,027 placed cells, 16 macros, 0% SLVT, passed;
+- clock report: failed at SS and FF (section 4);
+- hold buffers: 4,260, 95 on scan paths (section 5).

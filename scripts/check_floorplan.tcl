@@ -172,9 +172,10 @@ if {!$open_channels} {
 }
 
 # Once cells are legalized, none comes closer to a macro than its halo, and
-# a bank channel holds only that bank's input registers, the buffers and
-# inverters of repair and hold, and taps. A register is found behind as many
-# as eleven buffers and inverters, since repair and hold may chain several.
+# a bank channel holds only that bank's input registers and their clock
+# gates, the buffers and inverters of repair and hold, and taps. A register
+# is found behind as many as eleven buffers and inverters, since repair and
+# hold may chain several.
 set bank_cells {}
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
@@ -189,6 +190,23 @@ foreach inst $macros {
       if {$input eq "NULL"} break
       set net [$input getNet]
     }
+  }
+}
+foreach cell [dict keys $bank_cells] {
+  set clock_pin [$cell findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      dict set bank_cells $gate 1
+      break
+    }
+    set input [$gate findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
 }
 

@@ -38,7 +38,14 @@ yosys -q -p "read_liberty -ignore_miss_func cells_*.lib; write_verilog -noattr m
 grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " netlist.v | sort -u \
   | awk '{ printf "module %s();\nendmodule\n", $1 }' > taps.v
 
-iverilog -g2012 -o scan.vvp -s scan_shift_tb models.v taps.v \
+# The kit's clock gates have no function in Liberty. A gate that the flow
+# widened takes the bench's ICGx1 model under its own name.
+grep -oE "^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " netlist.v | sort -u | grep -v "ICGx1_ASAP7_75t_R" \
+  | while read -r master; do
+      sed "s/ICGx1_ASAP7_75t_R/$master/" "$root/tb/models/icg_model.sv"
+    done > icg_widened.sv
+
+iverilog -g2012 -o scan.vvp -s scan_shift_tb models.v taps.v icg_widened.sv \
   "$root/tb/models/icg_model.sv" "$root/tb/models/fakeram_256x64.sv" \
   netlist.v "$root/scripts/scan_shift_tb.sv" > compile.log 2>&1 || {
   tail -20 compile.log
