@@ -40,8 +40,8 @@ grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " netlist.v | s
 
 # The kit's clock gates have no function in Liberty. A gate that the flow
 # widened takes the bench's ICGx1 model under its own name.
-grep -oE "^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " netlist.v | sort -u | grep -v "ICGx1_ASAP7_75t_R" \
-  | while read -r master; do
+{ grep -oE "^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " netlist.v || true; } | sort -u \
+  | { grep -v "ICGx1_ASAP7_75t_R" || true; } | while read -r master; do
       sed "s/ICGx1_ASAP7_75t_R/$master/" "$root/tb/models/icg_model.sv"
     done > icg_widened.sv
 
