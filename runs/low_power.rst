@@ -268,4 +268,31 @@ the scripts directly, since the make targets would build the tile again:
   input;
 - cell counts: 69,027 placed cells, 16 macros, 0% SLVT, passed;
 - clock report: failed at SS and FF (section 4);
-- hold buffers: 4,260, 95 on scan paths (section 5).
+- hold buffers: 4,260, 95 on scan paths (section 5);
+- reset check of the patched RTL (``scripts/reset_xcheck.sh`` on
+  ``build/lp/tree``): passed.
+
+The drop was judged at the six bump offsets of ``runs/grid_offsets.rst``,
+each ``--only ir`` with its own bump file and ``--out``
+(``build/signoff/lp1_ir_*``), on the workload's power and with 2.0 mW added
+to every macro (``signoff/vpe_tile_lp_bound.toml``,
+``build/signoff/lp1_bound_ir_*``). The drop in % of the supply is given
+below as VDD, VSS.
+
+=========== ============== ==================
+offset      workload       2.0 mW a macro
+=========== ============== ==================
+0, 0        0.673, 0.555   0.691, 0.563
+0.25, 0.25  0.613, 0.578   0.618, 0.584
+0.5, 0.5    0.591, 0.760   0.661, 0.788
+0.75, 0.75  0.573, 0.663   0.592, 0.669
+0.5, 0      0.575, 0.770   0.664, 0.809
+0, 0.5      0.675, 0.572   0.695, 0.574
+=========== ============== ==================
+
+Every figure is within 2%. Under the bound, offset 0.5, 0 gives the largest
+drop of any rail (0.809% on VSS), and the bump file made at that offset
+from build 1's grid equals the committed ``signoff/vpe_tile.bumps.toml``,
+so the committed file is the worst under the bound. The worst VDD figure is
+0.695% at 0, 0.5. These rest on the typical-only macro view and are
+estimates, and they belong to build 1, not to a signed-off database.
