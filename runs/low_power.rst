@@ -267,7 +267,11 @@ the scripts directly, since the make targets would build the tile again:
   which the placer put beside their registers); it still fails on its bad
   input;
 - cell counts: 69,027 placed cells, 16 macros, 0% SLVT, passed;
-- clock report: failed at SS and FF (section 4);
+- clock report: failed at SS, TT and FF on register skew (66.4, 60.0 and
+  56.4 ps) and at SS on insertion (463.0 ps); the SRAM leads passed at
+  every corner (section 4);
+- scan shift through the final netlist: every one of the 11,422 flops,
+  gated ones included, on the 8 chains (``scripts/scan_shift.sh``);
 - hold buffers: 4,260, 95 on scan paths (section 5);
 - reset check of the patched RTL (``scripts/reset_xcheck.sh`` on
   ``build/lp/tree``): passed.
