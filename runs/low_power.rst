@@ -216,11 +216,24 @@ out of the flow again, so the committed flow builds build 1. A trial of
 the builder's ``-delay_buffer_derate 0`` on build 2's settings still
 inserted 22 delay buffers and was stopped in the tree stage.
 
-The next attempt must bring the free registers' insertion back to the
-tile's (about 380 ps at SS) while the gated branches are leveled, for
-example by building the gated nets' trees first and then the register tree
-with the gates' measured insertion as sink delays, or by moving late gates
-one tree level up, as the ECO stage moves SRAM clock taps. Neither was run.
+The root of build 1's tree shows where the insertion went. The builder
+makes two trees below the clock port, one for the clock gates
+(``clkbuf_0_clk``) and one for the registers (``clkbuf_regs_0_clk``), and
+balances them. In the tile's tree stage (release 1.1's rebuild) both hang
+on the port. In build 1 the register tree hangs behind two BUFx24 delay
+buffers of that balancing (``delaybuf_6_clk``, ``delaybuf_7_clk``), so every
+free register carries them, and the tree stage then tapped five banks'
+SRAM clocks between those buffers and the register root, and bank 3 at the
+port itself, to give the bank gates their lead. A trial that removed the two
+buffers after the builder (``build/lp_t4``) stopped in the tree stage
+("bank 0 finds no tree level 35.0 ps ahead of its registers"): without them
+no tree net is early enough for the SRAM buffer and the bank gate in series.
+
+The next attempt therefore needs two changes together: gated trees that
+the builder need not balance with delay at the register root (shallower
+gated branches, or gates timed as registers), and a shorter macro clock
+path, with the bank gate driving its macros straight from the tap rather
+than after the SRAM clock buffer. Neither was run.
 
 6 Function
 ==========
