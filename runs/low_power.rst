@@ -284,7 +284,8 @@ the scripts directly, since the make targets would build the tile again:
   56.4 ps) and at SS on insertion (463.0 ps); the SRAM leads passed at
   every corner (section 4);
 - scan shift through the final netlist: every one of the 11,422 flops,
-  gated ones included, on the 8 chains (``scripts/scan_shift.sh``);
+  gated ones included, on the 8 chains (``scripts/scan_shift.sh``), and
+  the copy with one scan input tied low failed as it must;
 - hold buffers: 4,260, 95 on scan paths (section 5);
 - reset check of the patched RTL (``scripts/reset_xcheck.sh`` on
   ``build/lp/tree``): passed.
