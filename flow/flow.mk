@@ -138,9 +138,12 @@ route_eco:    $(PNR_DIR)/5_eco.odb
 final:        $(PNR_DIR)/6_final.odb
 gds:          $(PNR_DIR)/6_final.gds
 
-$(eval $(call stamp,cts,flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(FLOW_COMMON)))
+# A configuration may run its own tree stage (CTS_SCRIPT) that builds on the
+# tile's; the tile's stamp lists the same files as before.
+CTS_SCRIPT ?= flow/scripts/cts.tcl
+$(eval $(call stamp,cts,$(sort $(CTS_SCRIPT) flow/scripts/cts.tcl) flow/scripts/scan_order.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
-	$(call run_stage,flow/scripts/cts.tcl,$@)
+	$(call run_stage,$(CTS_SCRIPT),$@)
 
 $(eval $(call stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb $(STAMP_DIR)/global_route.md5
