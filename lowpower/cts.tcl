@@ -12,10 +12,10 @@
 # the gated branches still 17 to 45 ps late (runs/low_power.rst, section 5).
 #
 # 1. Before the builder, the register gates are widened from ICGx1 to ICGx2
-#    (LVT). The ICGx1 took about 40 ps to drive its subtree's root buffer;
-#    with ICGx2 the builder's balancing put 21 ps less ahead of every free
-#    register (free mean 324.3 against 345.5 ps at SS on placement
-#    estimates).
+#    (LVT), and the bank gates from ICGx4 to ICGx8DC (below). The ICGx1
+#    took about 40 ps to drive its subtree's root buffer; with ICGx2 the
+#    builder's balancing put 21 ps less ahead of every free register (free
+#    mean 324.3 against 345.5 ps at SS on placement estimates).
 # 2. The builder's leaves are smaller (below), for a tighter free tree.
 # 3. After it, the delay buffers inside the gates' tree come out. The tile's
 #    gated-branch loop then pads each early gate with buffers of about 20 ps
@@ -38,7 +38,7 @@ proc clock_tree_synthesis {args} {
     if {$index < 0} { utl::error FLW 32 "lp_cts: the tile's tree stage no longer sets $option" }
     lset args [expr {$index + 1}] $value
   }
-  utl::report "lp_cts: builder with $args"
+  puts "lp_cts: builder with $args"
   builder_clock_tree_synthesis {*}$args
   lp_balance_tree
 }
@@ -56,16 +56,29 @@ set ::lp_cluster {-sink_clustering_size 12 -sink_clustering_max_diameter 25}
 # register.
 set ::lp_gate_master [expr {[info exists ::env(LP_GATE_MASTER)] ? $::env(LP_GATE_MASTER) : "ICGx2_ASAP7_75t_L"}]
 
+# The tile's stage has widened the bank gates to ICGx4 and taken them off
+# the tree by now. Each bank's SRAM clock runs from a tap of the register
+# tree through the bank's SRAM clock buffer and its gate, and bank 3, at the
+# far side from the clock port, found no tap with room for that at 35 ps of
+# lead (FLW-10 in build 3's first tree stage). With an ICGx8DC the same tap
+# gave 15 ps more lead at FF (bank 3 on clk_regs: 40.3 against 25.4 ps).
+set ::lp_macro_gate_master ICGx8DC_ASAP7_75t_L
+
 proc lp_widen_gates {} {
-  set master [[ord::get_db] findMaster $::lp_gate_master]
+  set db [ord::get_db]
   set count 0
+  set macro_count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" || [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-      $inst swapMaster $master
+    set master [[$inst getMaster] getName]
+    if {$master eq "ICGx1_ASAP7_75t_R" || $master eq "ICGx1_ASAP7_75t_L"} {
+      $inst swapMaster [$db findMaster $::lp_gate_master]
       incr count
+    } elseif {[string match ICG* $master] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+      $inst swapMaster [$db findMaster $::lp_macro_gate_master]
+      incr macro_count
     }
   }
-  utl::report "lp_cts: $count register clock gates widened to $::lp_gate_master"
+  utl::report "lp_cts: $count register clock gates widened to $::lp_gate_master, $macro_count bank gates to $::lp_macro_gate_master"
 }
 
 # A gated branch whose registers' mean arrival at SS is more than
@@ -194,5 +207,14 @@ proc lp_balance_tree {} {
     lassign [lp_report "gates' tree round $round, [llength $sized] buffers larger"] free_mean branches
   }
 }
+
+# The SRAM clocks hang on a trunk of their own from the clock port, beside
+# the register tree's root (flow/scripts/cts.tcl). On the register tree
+# their taps were its upper nets, 5 to 7 levels above the banks' leaves, and
+# their long wires slowed those nets: the root nets' slew reached 95 to 122
+# ps at SS and the register skew 102 ps on placement estimates in build 3's
+# second tree stage.
+set ::flow_sram_trunk 1
+set ::flow_sram_trunk_beside clkbuf_regs_0_clk
 
 source [file join [file dirname [file normalize [info script]]] .. flow scripts cts.tcl]

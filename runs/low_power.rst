@@ -314,3 +314,103 @@ from build 1's grid equals the committed ``signoff/vpe_tile.bumps.toml``,
 so the committed file is the worst under the bound. The worst VDD figure is
 0.695% at 0, 0.5. These rest on the typical-only macro view and are
 estimates, and they belong to build 1, not to a signed-off database.
+
+9 Tree stage of build 3
+=======================
+
+Build 3 (commit 03d141a) was synthesized and placed again from the same
+sources as build 1 and runs its own tree stage, ``lowpower/cts.tcl``, which
+wraps the tree builder's command and then runs the tile's stage
+(``flow/scripts/cts.tcl``) unchanged, so the tile's, the late change's and
+the grade's builds read the same files as before. The configuration picks
+the stage by ``CTS_SCRIPT`` in ``flow/flow.mk``; the tile's stamp lists the
+same files as before.
+
+Every trial below started from build 3's placed database, ran the builder
+with the tile's settings but for the change named, and was read on
+placement estimates at SS before the tile's gated-branch loop, SRAM clocks
+and repair (``build/lp_raw``, ``build/lp_t1`` to ``build/lp_t10``). The
+figures are the register clock pins' late arrivals in ps; "gated" is each
+gated branch's mean less the free registers' mean.
+
+================================ ========== ============= ============== =============
+builder setting                  free mean  free          gated          all
+================================ ========== ============= ============== =============
+tile's (build 1's flow)          345.5      329.6 - 370.3 -9.9 - +22.8   329.1 - 371.6
+``-balance_levels``              345.5      329.6 - 370.3 -9.9 - +22.8   329.1 - 371.6
+no dummy loads                   343.7      327.9 - 365.0 -11.1 - +21.9  325.7 - 369.7
+leaves of 12 within 25 um        359.1      346.9 - 379.5 -23.5 - +9.2   329.1 - 379.5
+ICGx2 register gates             324.3      308.3 - 349.0 -3.0 - +26.1   308.3 - 353.2
+ICGx2, leaves 16 within 30 um    337.1      305.9 - 355.5 -15.8 - +13.3  305.9 - 355.5
+ICGx2, leaves 12 within 25 um    337.8      325.6 - 358.2 -16.6 - +12.6  314.8 - 358.2
+ICGx2, leaves 10 within 20 um    337.9      324.4 - 359.4 -16.7 - +12.5  314.8 - 359.4
+the tile, on its own placement   339.1      329.7 - 352.1 -26.2 - 0.0   309.9 - 352.1
+================================ ========== ============= ============== =============
+
+Two findings set the stage. The register gates' ICGx1 took about 40 ps to
+drive the root buffer of its subtree; as ICGx2 the gated branches came
+about 20 ps earlier, and the builder put 21 ps less delay ahead of every
+free register. And the 4,295 free registers, thinner than the tile's,
+spread 40.7 ps under the tile's leaves of 20 flops within 40 um, against
+22.4 ps for the tile's own free registers; leaves of 12 within 25 um
+brought that to 32.6 ps, for registers 9 ps later.
+
+Trials that changed the tree after the builder, each stopped at the tree
+stage:
+
+- the gates taken off the gates' tree and hung on the register tree at the
+  level that met their targets: the gates needed the upper levels, whose
+  nets span the die, and the free mean went from 283 to 392 ps;
+- the same, restricted to regional register tree nets with at most two
+  gates each: no such net was early enough for the ring receive gates;
+- the gates hung higher on the gates' own tree, or the late ones moved a
+  level up: the upper nets were loaded, and the latest gated branch went
+  from +24.6 to +54.0 ps;
+- the free tree's leaves resized, or padded with a BUFx2, toward the mean:
+  the latest register moved from 349.0 to 366.0 ps (a BUFx2 ahead of a
+  leaf added 40 to 50 ps) or from 371.6 to 377.5 ps (larger leaves loaded
+  their parents).
+
+The stage that build 3 runs therefore widens the register gates to ICGx2,
+runs the builder with leaves of 12 within 25 um, takes the builder's seven
+delay buffers out of the gates' tree and gives the two late gated branches'
+gate-tree buffers the next larger size, which gave, on the same estimates:
+
+======================================== ========== ============= ============== =============
+step                                     free mean  free          gated          all
+======================================== ========== ============= ============== =============
+builder                                  337.8      325.6 - 358.2 -16.6 - +12.6  314.8 - 358.2
+delay buffers of the gates' tree out     337.8      325.6 - 358.2 -30.5 - +11.0  305.3 - 358.2
+two gate-tree buffers larger             337.8      325.6 - 358.2 -44.5 - +5.1   293.1 - 358.2
+======================================== ========== ============= ============== =============
+
+The tile's gated-branch loop then padded the early branches, and every
+gated branch ended within 10 ps of the free mean.
+
+That first tree stage of build 3 stopped in the SRAM clocks: "bank 3 finds
+no tree level 35.0 ps ahead of its registers" (FLW-10). Build 1 had found
+room for bank 3 only at the clock port, behind the builder's two delay
+buffers ahead of the registers; build 3 has one. Its database saved before
+the SRAM clocks (``build/lp_t11``) showed why. Each bank's chain is the
+tile's SRAM clock buffer at the bank's macro pins, then the bank gate; the
+taps with room for it are the register tree's upper nets, which sit at the
+die's centre or on the clock port's side, 117 to 170 um from bank 3, whose
+bank channel is at the far side. The lead of bank 3's macros over its
+registers at FF, for some taps, gates and chains:
+
+========================== ================ ================ ================
+tap                        gate             after the buffer gate at the tap
+========================== ================ ================ ================
+``clknet_0_clk_regs``      ICGx4            8.9              17.0
+``clknet_0_clk_regs``      ICGx8DC          23.8             31.9
+``clk_regs``               ICGx4            25.4             33.3
+``clk_regs``               ICGx8DC          40.3             48.1
+``delaynet_7_clk``         ICGx4            27.0             34.5
+``delaynet_7_clk``         ICGx8DC          42.0             48.8
+========================== ================ ================ ================
+
+The ICGx8DC drives the two macro clock pins 15 ps faster at FF, which
+gives bank 3 room on ``clk_regs`` with the tile's chain unchanged, so the
+stage widens the bank gates to ICGx8DC and keeps the buffer, which the
+ECO's SRAM clock steps move by name. Taking the buffer out of the chain
+would give 8 ps more.

@@ -176,6 +176,43 @@ proc early_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_min_rise]
 }
 
+# A configuration may set flow_sram_trunk: the SRAM clocks then hang on a
+# trunk of their own instead of on the register tree, whose upper nets their
+# long wires slowed (the low-power tile, runs/low_power.rst, section 9). A
+# BUFx24 on the clock port's net, beside the cell that
+# flow_sram_trunk_beside names, drives one BUFx24 for each row of banks,
+# 20 um from the row's SRAM clock buffers toward the die's centre and at
+# their mean x, and that drives the row's SRAM clock buffers.
+set sram_trunk ""
+if {[info exists ::flow_sram_trunk] && $::flow_sram_trunk} {
+  set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] sram_clock_trunk]
+  set sram_trunk [odb::dbNet_create $block sram_clock_trunk]
+  $sram_trunk setSigType CLOCK
+  [$trunk_buffer findITerm A] connect $clock_net
+  [$trunk_buffer findITerm Y] connect $sram_trunk
+  $trunk_buffer setLocation {*}[[$block findInst $::flow_sram_trunk_beside] getLocation]
+  $trunk_buffer setPlacementStatus PLACED
+  set trunk_rows {}
+}
+
+# The trunk's net for a bank's row, its buffer made on first use.
+proc sram_row_net {block db trunk buffer_x buffer_y row_x} {
+  set die [$block getDieArea]
+  set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  set row [expr {$buffer_y > $centre ? "upper" : "lower"}]
+  set net [$block findNet sram_clock_row_$row]
+  if {$net ne "NULL"} { return $net }
+  set step [expr {20 * [$block getDbUnitsPerMicron]}]
+  set row_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] sram_clock_row_$row]
+  set net [odb::dbNet_create $block sram_clock_row_$row]
+  $net setSigType CLOCK
+  [$row_buffer findITerm A] connect $trunk
+  [$row_buffer findITerm Y] connect $net
+  $row_buffer setLocation $row_x [expr {$buffer_y > $centre ? $buffer_y - $step : $buffer_y + $step}]
+  $row_buffer setPlacementStatus PLACED
+  return $net
+}
+
 for {set bank 0} {$bank < 8} {incr bank} {
   set prefix u_memory.u_store.u_bank$bank
   set registers [lmap inst [$block getInsts] {
@@ -232,7 +269,19 @@ for {set bank 0} {$bank < 8} {incr bank} {
   # and the timer then confirms the lead with the buffer in place.
   set tap [clock_driver_net [$block findNet $leaf]]
   set level 1
-  while {$tap ne ""} {
+  if {$sram_trunk ne ""} {
+    set row_x {}
+    foreach other $macros {
+      set box [[$other findITerm clk] getBBox]
+      if {([$box yMin] > [[$block getDieArea] yMax] / 2) == ($buffer_y > [[$block getDieArea] yMax] / 2)} {
+        lappend row_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    set row_x [expr {int([mean $row_x])}]
+    set tap [sram_row_net $block $db $sram_trunk $buffer_x $buffer_y $row_x]
+    set level 0
+  }
+  while {$tap ne "" && $sram_trunk eq ""} {
     set tap_arrival [get_property [get_pins -of_objects [get_nets [$tap getName]] -filter "direction == output"] arrival_min_rise]
     if {$register_arrival - $tap_arrival >= $lead_min + $buffer_allowance} break
     set tap [clock_driver_net $tap]
