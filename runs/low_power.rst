@@ -414,3 +414,27 @@ gives bank 3 room on ``clk_regs`` with the tile's chain unchanged, so the
 stage widens the bank gates to ICGx8DC and keeps the buffer, which the
 ECO's SRAM clock steps move by name. Taking the buffer out of the chain
 would give 8 ps more.
+
+The second tree stage of build 3 then ran through (``build/lp/pnr`` at
+commit 03d141a with the ICGx8DC) but its clock report on placement
+estimates failed: register skew 102.3 ps and insertion 427.4 ps at SS,
+70.4 ps at FF, and five banks 13 to 24 ps ahead at FF. The SRAM taps were
+the register tree's top nets, 5 to 7 levels above the banks' leaves, and
+their long wires loaded them: the root nets' input slew reached 95 to 122
+ps at SS, every register came later (mean 362.2 against 337.8 ps), and the
+leaves below the most loaded branch 60 ps later than the mean. The
+tile's own SRAM taps sit lower, since its chain has no gate.
+
+The SRAM clocks therefore hang on a trunk of their own, which the tile's
+stage builds when a configuration sets ``flow_sram_trunk`` (the tile, the
+late change and the grade do not): a BUFx24 on the clock port's net
+beside the register tree's root, driving one BUFx24 for each row of
+banks, 20 um from the row's SRAM clock buffers toward the die's centre,
+which drives the row's SRAM clock buffers. On the database saved before
+the SRAM clocks (``build/lp_t11``), with one trunk BUFx24 alone the banks
+were only 15 to 32 ps ahead at FF (its star of long wires); with the row
+buffers as BUFx24 they were 35.5 to 49.1 ps ahead at FF (31.0 to 44.5
+with BUFx12f), and the registers' spread stayed 331.1 to 363.7 ps at SS.
+The tile's SRAM section, run with the trunk on that database, put every
+bank 36.2 to 49.3 ps ahead at FF and 61.8 to 90.3 at SS (bank 3 on the
+trunk's own net, banks 1 and 3 with one delay buffer).

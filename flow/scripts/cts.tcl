@@ -185,7 +185,7 @@ proc early_arrival {pin_name} {
 # their mean x, and that drives the row's SRAM clock buffers.
 set sram_trunk ""
 if {[info exists ::flow_sram_trunk] && $::flow_sram_trunk} {
-  set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] sram_clock_trunk]
+  set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] sram_clock_trunk_buffer]
   set sram_trunk [odb::dbNet_create $block sram_clock_trunk]
   $sram_trunk setSigType CLOCK
   [$trunk_buffer findITerm A] connect $clock_net
@@ -203,7 +203,7 @@ proc sram_row_net {block db trunk buffer_x buffer_y row_x} {
   set net [$block findNet sram_clock_row_$row]
   if {$net ne "NULL"} { return $net }
   set step [expr {20 * [$block getDbUnitsPerMicron]}]
-  set row_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] sram_clock_row_$row]
+  set row_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] sram_clock_row_${row}_buffer]
   set net [odb::dbNet_create $block sram_clock_row_$row]
   $net setSigType CLOCK
   [$row_buffer findITerm A] connect $trunk
