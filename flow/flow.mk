@@ -166,9 +166,16 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
 	$(call run_eco,flow/scripts/eco.tcl,5_eco,ECO_INPUT=5_eco1.odb ECO_OUTPUT=5_eco.odb)
 
 # Input ports that meet logic after the scan chains moved get their buffer.
-$(eval $(call stamp,eco_ports,flow/scripts/eco_ports.tcl $(FLOW_COMMON)))
+# A configuration may run its own port stage (PORTS_SCRIPT) that builds on the
+# tile's, and a session ahead of it (PORTS_PRE); the tile's stamp lists the
+# same files as before.
+PORTS_SCRIPT ?= flow/scripts/eco_ports.tcl
+PORTS_PRE    ?=
+$(eval $(call stamp,eco_ports,$(sort $(PORTS_SCRIPT) flow/scripts/eco_ports.tcl) $(PORTS_PRE) $(FLOW_COMMON)))
 $(PNR_DIR)/5_ports.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/eco_ports.md5
-	$(call run_stage,flow/scripts/eco_ports.tcl,$@)
+	$(if $(PORTS_PRE),@$(OPENROAD_STAGE) $(PORTS_PRE) > $(PNR_DIR)/logs/ports_pre.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/ports_pre.log; exit 1; })
+	$(call run_stage,$(PORTS_SCRIPT),$@)
 
 $(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_ports.odb $(STAMP_DIR)/finish.md5

@@ -27,6 +27,11 @@ build 1      572bbf2   GDS; sign-off FAIL on hold (-7.0 ps) and one slew;
                        own clock report FAIL (skew 66.4 ps, insertion 463.0)
 build 2      d0ea648   tree stage, with copied register gates; worse than
                        build 1 there, stopped at global route
+build 3      9a88a5e   GDS; own clock report PASS at SS, TT and FF (skew
+                       44.7 ps, insertion 367.1 ps at SS); sign-off FAIL,
+                       mostly on a cell and a net of one name (section 10)
+build 4      fd7923e   the trunk's buffers renamed; running at the close of
+                       this record (section 10)
 ============ ========= ====================================================
 
 Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
@@ -260,6 +265,11 @@ the lockstep caught nothing that the bench missed.
 7 Open
 ======
 
+The items below were written after build 1; section 10 gives what build 3
+changed. Build 3's clock tree met its limits, so the first item stands for
+build 1 only.
+
+
 - The tree: register skew 66.4 ps and insertion 463.0 ps at SS on build 1,
   against 50 and 450 ps, and the hold (-7.0 ps) and slew (338.9 ps) misses
   that sign-off found. No build passes yet.
@@ -438,3 +448,59 @@ with BUFx12f), and the registers' spread stayed 331.1 to 363.7 ps at SS.
 The tile's SRAM section, run with the trunk on that database, put every
 bank 36.2 to 49.3 ps ahead at FF and 61.8 to 90.3 at SS (bank 3 on the
 trunk's own net, banks 1 and 3 with one delay buffer).
+
+10 Build 3
+==========
+
+Build 3 ran the tree stage of section 9 (commit 9a88a5e) through routing,
+the two ECO rounds, the port stage and the GDS in 84 minutes from the
+placed database. Global route had no overflow (setup +5.3 ps, hold +8.0 ps
+on its estimates), and detailed routing ended with no violation. The ECO's
+first FF session found the gated branches within -13.9 to +9.7 ps of the
+free registers' mean at SS, and the SRAM clocks 113 to 146 ps ahead at SS
+on routed wires, against 62 to 90 on placement estimates; the ECO added one
+to three delay buffers a bank. Its final database is kept in
+``build/lp_build3``.
+
+The own clock report (``scripts/clock_report.tcl``) on build 3 passed at
+every corner:
+
+====== ============== ============= ==================
+corner insertion, max register skew SRAM lead
+====== ============== ============= ==================
+SS     367.1 ps       44.7 ps       77.5 to 96.9 ps
+TT     276.4 ps       35.8 ps       66.5 to 82.2 ps
+FF     228.7 ps       34.8 ps       60.6 to 74.6 ps
+====== ============== ============= ==================
+
+against build 1's 463.0 ps and 66.4, 60.0 and 56.4 ps. The cell count
+passed (66,388 placed cells, 16 macros, 0% SLVT), and there are 1,461 hold
+buffers, 77 of them on scan paths, against build 1's 4,260 (95) and run
+9's 1,832 (26) (``scripts/count_hold_buffers.tcl``).
+
+``signoff run signoff/vpe_tile_lp.toml`` on build 3
+(``build/signoff/lp3_full``) ended SIGNOFF FAIL with 18 checks passed.
+Setup was +19.0 ps at SS; bench, coverage, mutants, DRC, LVS, routing,
+electrical, clocks, SDC, exceptions and the grid passed. Most failures
+have one cause: the SRAM trunk's buffers carried the names of their own
+nets (``sram_clock_trunk``, ``sram_clock_row_lower``,
+``sram_clock_row_upper``), so the final netlist holds a cell and a wire of
+one name, which the command's Yosys steps refuse ("Cannot add cell
+sram_clock_row_lower because a signal with the same name was already
+created"): gate-level simulation, equivalence, RTL, structure, crossings,
+power and IR drop could not run, and extraction left the three nets
+without parasitics. Commit fd7923e names the buffers apart, and build 4
+builds again from the tree stage with that change. Goals failed for want
+of the power figure, and record for want of a row.
+
+One failure is the layout's own: hold -0.67 ps at SS in both modes, from
+``row_in_data[32]`` to ``u_row_ring.u_recv.g_entry[5].value[32]``, one
+endpoint. The routed ECO mends hold at FF only. The low-power tile's port
+stage (``lowpower/eco_ports.tcl``, on the tile's) therefore gives delay
+buffers to every endpoint that an SS session (``lowpower/hold_ss.tcl``)
+finds under 3 ps of hold on the ECO's extracted database. Its first run on
+build 3's ECO database crashed in the SS session (a setup query between
+hold paths left them dangling); the script was changed to read the hold
+paths first. At the close of this record it had not been seen to run
+through, and build 4 had been started before it, with the tile's port
+stage.
