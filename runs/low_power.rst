@@ -30,8 +30,11 @@ build 2      d0ea648   tree stage, with copied register gates; worse than
 build 3      9a88a5e   GDS; own clock report PASS at SS, TT and FF (skew
                        44.7 ps, insertion 367.1 ps at SS); sign-off FAIL,
                        mostly on a cell and a net of one name (section 10)
-build 4      fd7923e   the trunk's buffers renamed; running at the close of
-                       this record (section 10)
+build 4      1945f62   the trunk's buffers renamed, the port stage's SS hold
+                       step; register skew passed, SRAM leads 124 to 168 ps
+                       at SS against 120 (section 10)
+build 5      on 4      ECO again with delays after the SRAM clock buffers
+                       (section 10)
 ============ ========= ====================================================
 
 Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
@@ -501,6 +504,25 @@ buffers to every endpoint that an SS session (``lowpower/hold_ss.tcl``)
 finds under 3 ps of hold on the ECO's extracted database. Its first run on
 build 3's ECO database crashed in the SS session (a setup query between
 hold paths left them dangling); the script was changed to read the hold
-paths first. At the close of this record it had not been seen to run
-through, and build 4 had been started before it, with the tile's port
-stage.
+paths first, and on build 3's ECO database it then found the same path at
+-0.67 ps and one at +2.46 ps, and gave each a buffer.
+
+Build 4 (commit fd7923e, from the tree stage; its port stage run again at
+1945f62 with the SS hold step, which found no endpoint under 3 ps) has the
+buffers named apart from their nets. Its clock report on the final
+database kept the register figures of build 3 (skew 44.7, 35.8 and 33.3 ps
+at SS, TT and FF, insertion 360.5 ps at SS) but failed on the SRAM leads:
+124 to 168 ps at SS, 121 to 140 ps at TT for six banks, and bank 5 at
+123.5 ps at FF, against 120. Routed, build 4's banks came out 27 to 55 ps
+ahead at FF, against build 3's 71 to 86, though the two differ only in
+three instance names. The ECO's first round moved bank 0 from its row's
+net to the trunk's and gave it two delay buffers; the second moved banks
+0 to 2 again, and routing the trunk nets once more moved every bank on
+them. It has 1,571 hold buffers, 77 on scan paths. Its final database is
+kept in ``build/lp_build4``; its sign-off runs were stopped once the
+clock report had failed.
+
+Build 5 runs the ECO again on build 4's routed database with the settings
+that the 1.0 GHz grade uses for the same cause (``lowpower/eco_settings.tcl``):
+delay buffers after a bank's SRAM clock buffer, so that the trunk's nets
+keep their pins and routes, and the lead judged on late arrivals.
