@@ -526,3 +526,10 @@ Build 5 runs the ECO again on build 4's routed database with the settings
 that the 1.0 GHz grade uses for the same cause (``lowpower/eco_settings.tcl``):
 delay buffers after a bank's SRAM clock buffer, so that the trunk's nets
 keep their pins and routes, and the lead judged on late arrivals.
+
+Build 3's clock nets on M4 and M5 after routing (from its final report):
+the register tree's trunks in the core and the SRAM trunk's row nets along
+the bank channels, above and below.
+
+.. image:: low_power_clock_tree.png
+   :width: 320px
