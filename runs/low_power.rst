@@ -31,10 +31,10 @@ build 3      9a88a5e   GDS; own clock report PASS at SS, TT and FF (skew
                        44.7 ps, insertion 367.1 ps at SS); sign-off FAIL,
                        mostly on a cell and a net of one name (section 10)
 build 4      1945f62   the trunk's buffers renamed, the port stage's SS hold
-                       step; register skew passed, SRAM leads 124 to 168 ps
-                       at SS against 120 (section 10)
-build 5      on 4      ECO again with delays after the SRAM clock buffers
+                       step; judged on a stale extraction, stopped
                        (section 10)
+build 5      ca8cc05   ECO again on build 4's route, delays after the SRAM
+                       clock buffers; own clock report PASS (section 10)
 ============ ========= ====================================================
 
 Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
@@ -509,23 +509,33 @@ paths first, and on build 3's ECO database it then found the same path at
 
 Build 4 (commit fd7923e, from the tree stage; its port stage run again at
 1945f62 with the SS hold step, which found no endpoint under 3 ps) has the
-buffers named apart from their nets. Its clock report on the final
-database kept the register figures of build 3 (skew 44.7, 35.8 and 33.3 ps
-at SS, TT and FF, insertion 360.5 ps at SS) but failed on the SRAM leads:
-124 to 168 ps at SS, 121 to 140 ps at TT for six banks, and bank 5 at
-123.5 ps at FF, against 120. Routed, build 4's banks came out 27 to 55 ps
-ahead at FF, against build 3's 71 to 86, though the two differ only in
-three instance names. The ECO's first round moved bank 0 from its row's
-net to the trunk's and gave it two delay buffers; the second moved banks
-0 to 2 again, and routing the trunk nets once more moved every bank on
-them. It has 1,571 hold buffers, 77 on scan paths. Its final database is
-kept in ``build/lp_build4``; its sign-off runs were stopped once the
-clock report had failed.
+buffers named apart from their nets. Its clock report, run by the script
+directly, gave SRAM leads of 124 to 168 ps at SS against 120, but that
+figure is void: the script reuses the extraction it finds beside the
+database (``6_final.clock.spef``), which the make target deletes first, and
+it read build 3's. Build 4 was not judged again on its own extraction.
+Its final database is kept in ``build/lp_build4``; its sign-off runs were
+stopped on that void figure. It has 1,571 hold buffers, 77 on scan paths
+(from the database, not the extraction).
 
-Build 5 runs the ECO again on build 4's routed database with the settings
-that the 1.0 GHz grade uses for the same cause (``lowpower/eco_settings.tcl``):
+Build 5 (commit ca8cc05) runs the ECO again on build 4's routed database
+with the settings that the 1.0 GHz grade uses (``lowpower/eco_settings.tcl``):
 delay buffers after a bank's SRAM clock buffer, so that the trunk's nets
-keep their pins and routes, and the lead judged on late arrivals.
+keep their pins and routes, and the lead judged on late arrivals. The
+change was made on build 4's void figure; its ECO then moved no tap and
+added no SRAM delay, measuring every bank 50 to 98 ps ahead at SS. The
+clock report on build 5, with its own extraction, passed at every corner:
+
+====== ============== ============= ==================
+corner insertion, max register skew SRAM lead
+====== ============== ============= ==================
+SS     367.2 ps       44.6 ps       50.1 to 98.2 ps
+TT     276.5 ps       35.8 ps       38.9 to 76.9 ps
+FF     228.7 ps       34.8 ps       33.5 to 65.3 ps
+====== ============== ============= ==================
+
+It has 1,450 hold buffers, 76 of them on scan paths, against run 9's
+1,832 (26); the SS hold step found no endpoint under 3 ps.
 
 Build 3's clock nets on M4 and M5 after routing (from its final report):
 the register tree's trunks in the core and the SRAM trunk's row nets along
