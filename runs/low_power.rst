@@ -34,7 +34,8 @@ build 4      1945f62   the trunk's buffers renamed, the port stage's SS hold
                        step; judged on a stale extraction, stopped
                        (section 10)
 build 5      ca8cc05   ECO again on build 4's route, delays after the SRAM
-                       clock buffers; own clock report PASS (section 10)
+                       clock buffers; own clock report PASS (section 10);
+                       SIGNOFF PASS with ``--record`` (section 11)
 ============ ========= ====================================================
 
 Build 1 took 72 minutes from the placed database to GDS, with 8 threads and
@@ -543,3 +544,24 @@ the bank channels, above and below.
 
 .. image:: low_power_clock_tree.png
    :width: 320px
+
+11 Sign-off of build 5
+======================
+
+``signoff run signoff/vpe_tile_lp.toml --record`` on build 5
+(``build/signoff/lp5_record``, commit 444e3c2) ended SIGNOFF PASS with 28
+checks passed, ``signoff/pending`` empty, and wrote the low-power tile's
+rows in ``runs/signoff.csv``. The run beside it without ``--record``
+(``build/signoff/lp5_full``) passed the same 28 checks and failed only
+record, for want of those rows. Setup +19.0 ps and hold +4.1 ps, the worst
+over both modes at SS, TT and FF. Power on the workload at TT is 32.40 mW
+against the limit of 45 and release 1.0's 71.60 mW (an estimate: typical
+macro view): clock 4.81, sequential 7.59, combinational 11.88, macro 8.12
+and leakage 2.12 mW. The clock part is 0.90 mW above build 1's 3.91, for
+the wider gates and the SRAM trunk; the saving by group on build 5 was not
+computed.
+
+Not run on build 5 at the close of this record: the views and their check,
+the own checks by ``make lp-own-checks`` (the clock report and the hold
+buffer count above ran by the scripts directly), the drop at the six bump
+offsets and under the bound, extra DRC draws, and the power by group.

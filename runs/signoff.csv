@@ -65,3 +65,25 @@ vpe_tile_eco,setup_slack_ns,0.005301
 vpe_tile_eco,synth_cells,70901
 vpe_tile_eco,timed_endpoints,50168
 vpe_tile_eco,wire_length_um,835226
+vpe_tile_lp,bench_col_hop_cycles,1
+vpe_tile_lp,bench_dma_bytes_per_cycle,16
+vpe_tile_lp,bench_load_to_use_cycles,4
+vpe_tile_lp,bench_mac_per_cycle,1
+vpe_tile_lp,bench_mem_per_cycle,1
+vpe_tile_lp,bench_return_hop_cycles,1
+vpe_tile_lp,bench_ring_words_per_cycle,1
+vpe_tile_lp,bench_row_hop_cycles,1
+vpe_tile_lp,bench_stride_dma_beats_per_cycle,1
+vpe_tile_lp,bench_stride_mem_per_cycle,1
+vpe_tile_lp,cell_area_um2,9778.53
+vpe_tile_lp,core_area_um2,41665
+vpe_tile_lp,die_area_um2,43447.2
+vpe_tile_lp,excepted_endpoints,0
+vpe_tile_lp,exceptions,2
+vpe_tile_lp,hold_slack_ns,0.004138
+vpe_tile_lp,period_ns,1.176
+vpe_tile_lp,power_mw,32.4042
+vpe_tile_lp,setup_slack_ns,0.018994
+vpe_tile_lp,synth_cells,61566
+vpe_tile_lp,timed_endpoints,50234
+vpe_tile_lp,wire_length_um,831537
