@@ -437,7 +437,8 @@ empty and not reserved, or when it holds the sender's own word with every
 ``got`` bit set and no reservation. Every tap decrements ``hops`` modulo 8 as
 it forwards a word, so a sender knows its own word by ``hops`` of 0 and a
 receiver knows the sender from ``hops``. A returning word whose ``got`` is
-incomplete is sent again in the same slot, with its ``got`` bits kept. While
+incomplete is sent again in the same slot, with its ``got`` bits and
+``resv`` kept. While
 any of its words is on a second or later lap, a sender injects no new word.
 That keeps the order of one sender's words the same at every receiver.
 
@@ -465,17 +466,25 @@ with no word refused.
 
 A sender whose oldest word has waited 8 cycles in which it could have
 injected sets ``resv`` on the next busy slot of another tile that it forwards
-without a reservation, and from then on it injects only
-into empty reserved slots. The owner of a reserved word frees it as an empty
-reserved slot with ``hops`` set to 7, and every tap decrements ``hops`` as it
-does for a word. The first sender with a reservation of its own that the slot
-passes takes it. A sender that lets an empty reserved slot pass without taking
-it, because one of its own words is on a second lap, gives up its
-reservation. An empty reserved slot that comes back untaken to the tile that
-freed it (``hops`` of 0 there) is free again. Reservations therefore never
-outlive a lap, and a tile reset with a reservation pending leaves no slot
-reserved for good. A lone sender keeps one word a cycle, and a sender behind a
-busy neighbour gets a slot once the reserved word has completed its lap.
+without a reservation and with its own ``got`` bit set, so that the word it
+reserves never waits for it. The owner of a reserved word frees it as an
+empty reserved slot with ``hops`` set to 7, and every tap decrements ``hops``
+as it does for a word. The first sender with a reservation of its own that
+the slot passes takes it. An owner with a reservation of its own takes the
+slot that it frees, or gives the reservation up if an own word is on a
+second lap. A sender with a reservation still takes a free slot, so it
+always reuses the slot of an own word that comes back complete, and any
+injection ends its reservation. A sender also gives its reservation up when
+it lets an empty reserved slot pass without taking it, because one of its
+own words is on a second lap, and when the slot that it reserved comes round
+to it again, one lap after it set ``resv``, without a slot taken. The
+``resv`` that it set stays on the word, which its owner frees as an empty
+reserved slot once the word is complete. An empty reserved slot that comes
+back untaken to the tile that freed it (``hops`` of 0 there) is free again.
+A reservation and an empty reserved slot therefore each last at most one lap,
+and a tile reset with a reservation pending leaves no slot reserved for good.
+A lone sender keeps one word a cycle, and a sender behind a busy neighbour
+gets a slot once a word that it reserved completes its lap.
 
 6.5 Flow control
 ----------------
@@ -486,7 +495,10 @@ both sends and receives on one ring must bound its sends in software. It may
 issue at most four SENDs (the send buffer) between two points at which it has
 received every word that the others send it before those points. Without
 that bound, a tile with a full FIFO and a full send buffer can hold the ring
-while every slot carries words that it refuses. A tile that only receives needs no
+while every slot carries words that it refuses. A tile whose issue waits on
+its send buffer still injects: it takes every free slot that reaches it, the
+slots of its own words that come back complete among them, and a word that
+it reserves never waits for it. A tile that only receives needs no
 bound: when it issues a RECV every cycle its FIFO refuses no word, even with
 every other tile sending at one word a cycle.
 

@@ -250,6 +250,11 @@ question                                            decision
 how a receiver recognizes the word it refused        by slot, from the cycle count modulo the lap
 when a sender may inject after a refusal             only once no own word is on a second lap
 what frees an empty reserved slot                    a reserver takes it, else it is free after a lap
+which word a sender may reserve                      a busy word of another tile without a
+                                                     reservation, whose own ``got`` bit it leaves set
+which slots a sender with a reservation takes        an empty reserved slot or a free slot, and any
+                                                     injection ends the reservation
+how long a reservation lasts                         until its slot comes round again, one lap
 what a reset tile does with its own returning words  frees complete ones, re-sends incomplete ones
 when a tap may inject after a reset                  after one lap, once its re-send map is rebuilt
 which GENERATION software writes after a reset       one that differs from the one before it

@@ -73,13 +73,13 @@
       "+test=ring +phase=gather +row_pos=0 +col_pos=7",
       "+test=ring +phase=flow +row_pos=3 +col_pos=4",
       "+test=ring +phase=reset +row_pos=6 +col_pos=1",
+      "+test=ring +phase=bound +row_pos=6 +col_pos=6",
       "+test=ring +phase=rate +row_pos=7 +col_pos=0",
       "+test=dma",
       "+test=network",
       "+test=barrier",
       "+test=reset",
-      "+test=conflict",
-      "+test=stride"
+      "+test=conflict,stride"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,6 +37,7 @@ module vpe_ring_tap (
   logic [6:0][3:0]  refused_slot;
   logic [15:0]      resend_map;    // own word on a second lap, by slot
   logic             pending;       // reservation placed, not yet used
+  logic [3:0]       resv_slot;     // slot of the word that it marked
   logic [3:0]       waited;
 
   // ===========================================================================
@@ -79,7 +80,9 @@ module vpe_ring_tap (
   logic       free_slot;
   logic       reserved_slot;
   logic       expired;
+  logic       refused;
   logic       mark;
+  logic       lap_over;
 
   assign own   = in_valid & (in_hops == 3'd0);
   assign other = in_valid & (in_hops != 3'd0);
@@ -92,6 +95,7 @@ module vpe_ring_tap (
 
   assign mine     = sender & ~in_got;
   assign capture  = receiving & |(mine & take);
+  assign refused  = |(mine & ~set_bit);
   assign complete = &in_got;
 
   // An empty reserved slot counts hops from the tile that freed it, and is
@@ -100,8 +104,14 @@ module vpe_ring_tap (
   assign free_slot     = (!in_valid & !in_resv) | expired | (own & complete & !in_resv);
   assign reserved_slot = (!in_valid & in_resv & (in_hops != 3'd0)) | (own & complete & in_resv);
 
-  assign inject = eligible & (pending ? reserved_slot : free_slot);
-  assign mark   = want_reserve & other & !in_resv;
+  // A reservation never keeps the tap from a free slot, so a tile can always
+  // reuse the slot of an own word that comes back complete. It marks only a
+  // word whose bit it leaves set, so the word it waits for never waits for
+  // it, and it gives the reservation up when the marked slot comes round
+  // again unserved, so a reservation lasts at most one lap.
+  assign inject   = eligible & (free_slot | (pending & reserved_slot));
+  assign mark     = want_reserve & other & !in_resv & !refused;
+  assign lap_over = pending & (slot == resv_slot);
 
   // ===========================================================================
   // Outgoing word
@@ -164,8 +174,14 @@ module vpe_ring_tap (
       pending <= 1'b0;
     end else if (mark) begin
       pending <= 1'b1;
-    end else if (pending & reserved_slot) begin
+    end else if (pending & (reserved_slot | inject | lap_over)) begin
       pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark) begin
+      resv_slot <= slot;
     end
   end
 

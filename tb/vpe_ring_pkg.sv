@@ -67,6 +67,7 @@ package vpe_ring_pkg;
     int           second_lap;
     bit           on_second_lap[int];
     bit           holds_reservation;
+    int           reservation_cycle;
     int           waited;
     int           in_flight;
     int           last_injection;
@@ -90,6 +91,7 @@ package vpe_ring_pkg;
       this.serial            = 0;
       this.second_lap        = 0;
       this.holds_reservation = 1'b0;
+      this.reservation_cycle = 0;
       this.waited            = 0;
       this.in_flight         = 0;
       this.last_injection    = -1;
@@ -202,7 +204,9 @@ package vpe_ring_pkg;
     bit           dut_on_second_lap[int];
     bit           dut_holds_reservation;
     int           dut_reservation_cycle;
+    int           dut_slot_wait_from;
     int           dut_wait_from;
+    int           dut_count_from;
     int           dut_in_flight;
     int           dut_injections;
     int           dut_last_injection;
@@ -223,6 +227,9 @@ package vpe_ring_pkg;
     int           dut_refusals;
     int           dut_reserved;
     int           dut_given_up;
+    int           dut_lapsed;
+    int           dut_own_reserved_taken;
+    int           dut_refused_unmarked;
     int           dut_expired_empty;
     int           dut_unblocked_disabled;
 
@@ -272,7 +279,9 @@ package vpe_ring_pkg;
       dut_second_lap            = 0;
       dut_holds_reservation     = 1'b0;
       dut_reservation_cycle     = 0;
+      dut_slot_wait_from        = -1;
       dut_wait_from             = -1;
+      dut_count_from            = -100;
       dut_in_flight             = 0;
       dut_injections            = 0;
       dut_last_injection        = -10;
@@ -283,6 +292,9 @@ package vpe_ring_pkg;
       dut_refusals              = 0;
       dut_reserved              = 0;
       dut_given_up              = 0;
+      dut_lapsed                = 0;
+      dut_own_reserved_taken    = 0;
+      dut_refused_unmarked      = 0;
       dut_expired_empty         = 0;
       dut_unblocked_disabled    = 0;
       mode                      = TAP_NORMAL;
@@ -419,11 +431,13 @@ package vpe_ring_pkg;
       int  slot;
       bit  free;
       bit  free_reserved;
+      bit  held;
       slot          = now % LAP;
       result        = word;
       result_tag    = tag;
       free          = 1'b0;
       free_reserved = 1'b0;
+      held          = tile.holds_reservation;
 
       if (word.valid && (word.hops != 3'd0)) begin
         int bit_index;
@@ -450,10 +464,12 @@ package vpe_ring_pkg;
             deliver(tile, tag, word.data, 1'b1);
           end
         end
+        // only a word that the tile leaves with its bit set
         if ((tile.buffer_data.size() != 0) && !tile.holds_reservation && !word.resv
-            && (tile.waited >= RESERVE_WAIT)) begin
+            && result.got[bit_index] && (tile.waited >= RESERVE_WAIT)) begin
           result.resv            = 1'b1;
           tile.holds_reservation = 1'b1;
+          tile.reservation_cycle = now;
         end
       end else if (word.valid) begin
         if (word.got == GOT_ALL) begin
@@ -492,7 +508,7 @@ package vpe_ring_pkg;
 
       // injection
       if ((tile.buffer_data.size() != 0) && (tile.second_lap == 0)
-          && ((free && !tile.holds_reservation) || (free_reserved && tile.holds_reservation))) begin
+          && (free || (free_reserved && held))) begin
         result.valid = 1'b1;
         result.hops  = 3'd7;
         result.got   = '0;
@@ -502,22 +518,21 @@ package vpe_ring_pkg;
         result_tag.serial = tile.serial;
         tile.serial++;
         tile.in_flight++;
-        tile.last_injection = now;
-        tile.waited         = 0;
-        if (free_reserved) begin
-          tile.holds_reservation = 1'b0;
-        end
+        tile.last_injection    = now;
+        tile.waited            = 0;
+        tile.holds_reservation = 1'b0;
         sent[tile.position].push_back(result.data);
         return;
       end
-      if (free_reserved && tile.holds_reservation) begin
-        // passed for a word on a second lap
+
+      // reservation given up
+      if (held && (free_reserved || (now - tile.reservation_cycle >= LAP))) begin
         tile.holds_reservation = 1'b0;
       end
 
       // Only cycles in which the oldest word could have gone out count
       // toward a reservation, so a word on a second lap stops the count.
-      if ((tile.buffer_data.size() == 0) || tile.holds_reservation) begin
+      if ((tile.buffer_data.size() == 0) || held || tile.holds_reservation) begin
         tile.waited = 0;
       end else if (tile.second_lap == 0) begin
         tile.waited++;
@@ -582,6 +597,7 @@ package vpe_ring_pkg;
       bit         expired;
       logic [2:0] reserved_hops;
       string      where;
+      bit         lap_over;
       word          = in_previous;
       tag           = in_previous_tag;
       slot          = (now - 1) % LAP;
@@ -592,15 +608,20 @@ package vpe_ring_pkg;
       reserved_hops = 3'd0;
       where         = $sformatf("%s: tap in %s, out %s", name, word_text(word), word_text(out));
 
-      if (dut_holds_reservation && (mode_previous != TAP_RESET)
-          && (now - dut_reservation_cycle > reservation_limit)) begin
-        bench_log::fail($sformatf("%s: the DUT holds a reservation since cycle %0d without a slot",
-                                  name, dut_reservation_cycle));
-        dut_reservation_cycle = now;
+      if ((dut_slot_wait_from >= 0) && (mode_previous == TAP_NORMAL)
+          && (now - dut_slot_wait_from > reservation_limit)) begin
+        bench_log::fail($sformatf("%s: the DUT has waited for a slot since its reservation in cycle %0d",
+                                  name, dut_slot_wait_from));
+        dut_slot_wait_from = -1;
       end
       if ((mode_previous != TAP_NORMAL) || (dut_second_lap != 0)) begin
         dut_wait_from = -1;
       end
+
+      // The marked word is back at the tap one lap after the reservation.
+      // The tile may still take a slot in that cycle, and otherwise gives
+      // the reservation up at its end.
+      lap_over = dut_holds_reservation && (now - dut_reservation_cycle >= LAP);
 
       // a word of another tile passes through
       if (word.valid && (word.hops != 3'd0)) begin
@@ -627,16 +648,23 @@ package vpe_ring_pkg;
           bench_log::fail({where, ", the tap cleared a reservation"});
         end
         if (!word.resv && out.resv) begin
+          if (!out.got[bit_index]) begin
+            bench_log::fail({where, ", a reservation on a word that the tile refuses"});
+          end
           check_reservation(now, where);
-        end else if (!word.resv && (dut_wait_from >= 0) && !dut_holds_reservation
+        end else if (!word.resv && out.got[bit_index] && (dut_wait_from >= 0) && !dut_holds_reservation
                      && (now - 1 >= dut_wait_from + 8)) begin
           bench_log::fail($sformatf("%s, no reservation though the oldest DUT word waits since cycle %0d",
                                     where, dut_wait_from));
           dut_wait_from = -1;
+        end else if (!word.resv && !out.got[bit_index] && (dut_wait_from >= 0) && !dut_holds_reservation
+                     && (now - 1 >= dut_wait_from + 8)) begin
+          dut_refused_unmarked++;
         end
         if (!word.got[bit_index]) begin
           dut_receive(now, slot, sender, tag, word, out.got[bit_index], where);
         end
+        end_lap(now, lap_over);
         return;
       end
 
@@ -664,12 +692,14 @@ package vpe_ring_pkg;
             bench_log::fail({where, ", a re-sent word lost its reservation"});
           end
           if (!word.resv && out.resv) begin
+            bench_log::fail({where, ", a reservation on an own word"});
             check_reservation(now, where);
           end
           if ((tag.serial >= dut_first_serial) && !dut_on_second_lap.exists(tag.serial)) begin
             dut_on_second_lap[tag.serial] = 1'b1;
             dut_second_lap++;
           end
+          end_lap(now, lap_over);
           return;
         end
       end else if (word.resv && (word.hops != 3'd0)) begin
@@ -698,9 +728,15 @@ package vpe_ring_pkg;
             bench_log::fail({where, ", the DUT holds a reservation and lets an empty reserved slot pass"});
           end
           dut_holds_reservation = 1'b0;
+          dut_slot_wait_from    = -1;
+          dut_count_from        = now;
           dut_given_up++;
         end
+        if (free && dut_holds_reservation && (dut_second_lap == 0) && (mode_previous == TAP_NORMAL)) begin
+          bench_log::fail({where, ", the DUT holds a reservation and lets a free slot pass"});
+        end
         dut_injection_run = 0;
+        end_lap(now, lap_over);
         return;
       end
       if (!((out.hops == 3'd7) && (out.got == 7'd0) && !out.resv)) begin
@@ -715,12 +751,12 @@ package vpe_ring_pkg;
       if (free_reserved && !dut_holds_reservation) begin
         bench_log::fail({where, ", a reserved slot taken without a reservation"});
       end
-      if (free && dut_holds_reservation) begin
-        bench_log::fail({where, ", a free slot taken while the DUT holds a reservation"});
+      if (free_reserved && word.valid) begin
+        dut_own_reserved_taken++;
       end
-      if (free_reserved) begin
-        dut_holds_reservation = 1'b0;
-      end
+      dut_holds_reservation = 1'b0;
+      dut_slot_wait_from    = -1;
+      dut_count_from        = now;
       if (expected_data.size() == 0) begin
         bench_log::fail({where, ", the DUT sends a word that no issued send explains"});
       end else begin
@@ -758,9 +794,26 @@ package vpe_ring_pkg;
       end else if (now - 1 < expected_cycle[0] + 8) begin
         bench_log::fail($sformatf("%s, a reservation before the oldest word waited 8 cycles (issued no earlier than %0d)",
                                   where, expected_cycle[0]));
+      end else if ((now - dut_count_from <= RESERVE_WAIT) && (mode_previous == TAP_NORMAL)) begin
+        bench_log::fail($sformatf("%s, a reservation less than 8 cycles after the last injection or give-up (cycle %0d)",
+                                  where, dut_count_from - 1));
       end
       dut_holds_reservation = 1'b1;
       dut_reservation_cycle = now;
+      if (dut_slot_wait_from < 0) begin
+        dut_slot_wait_from = now;
+      end
+    endfunction
+
+    // A reservation that reaches its marked slot again unused ends there.
+    // The next one follows after 8 more cycles of waiting.
+    function void end_lap(int now, bit lap_over);
+      if (lap_over && dut_holds_reservation) begin
+        dut_holds_reservation = 1'b0;
+        dut_lapsed++;
+        dut_count_from    = now;
+        dut_wait_from     = ((dut_second_lap == 0) && (mode_previous == TAP_NORMAL)) ? now : -1;
+      end
     endfunction
 
     // the DUT's bit of another tile's word: capture, refusal or reset
@@ -873,6 +926,7 @@ package vpe_ring_pkg;
         dut_blocked[i] = 1'b0;
       end
       dut_holds_reservation = 1'b0;
+      dut_slot_wait_from    = -1;
       dut_wait_from         = -1;
       dut_on_second_lap.delete();
       dut_second_lap     = 0;

@@ -890,9 +890,8 @@ package vpe_tests_pkg;
       check_words(64, RECEIVE_ENTRIES + 3, "refused words in order");
 
       // The tile's row receive is off while it streams against a busy
-      // neighbour. A tile that refuses the word it has reserved, because its
-      // receives wait behind its sends, would hold the ring for good under
-      // the reservation rule, so these phases keep the tile from refusing.
+      // neighbour, so it refuses nothing here. Case R4 covers a tile that
+      // refuses words while its receives wait behind its sends.
       config_write(R_RING_ENABLE, 32'h2);
       network_drain("row receive off");
       tick(CONFIG_WINDOW + 2);
@@ -944,12 +943,14 @@ package vpe_tests_pkg;
 
       // The tile sends on the column behind a streaming neighbour, first
       // alone and then with a waiting sender behind it, whose reserved slots
-      // pass the tile while it waits.
+      // pass the tile while it waits. Each slot that the tile gains by a
+      // reservation comes back to it free every lap and is reused, so a
+      // round of 16 words needs only a few reservations.
       config_write(R_RING_ENABLE, 32'h1);
       network_drain("column receive off");
       tick(CONFIG_WINDOW + 2);
-      reserved = column.dut_reserved;
       for (int waiter = 0; waiter < 2; waiter++) begin
+        reserved = column.dut_reserved;
         for (int i = 0; i < 240; i++) begin
           column.tiles[(column.dut + 7) % TILES].send(vector_value(0));
         end
@@ -961,9 +962,9 @@ package vpe_tests_pkg;
         end
         synchronize("column sender behind a stream", 6000);
         rings_quiet("column sender behind a stream");
+        bench_log::check(column.dut_reserved >= reserved + 4,
+          $sformatf("the column sender set %0d reservations behind the stream", column.dut_reserved - reserved));
       end
-      bench_log::check(column.dut_reserved >= reserved + 20,
-        $sformatf("the column sender set %0d reservations behind the stream", column.dut_reserved - reserved));
 
       // expiry of a reserved slot that the tile freed, on both rings
       config_write(R_RING_ENABLE, 32'h3);
@@ -975,7 +976,67 @@ package vpe_tests_pkg;
       // protocol model counterexample R2 at the ports
       case_r2_give_up(row);
       case_r2_give_up(column);
+      reserved_own_slot(row);
+      reserved_own_slot(column);
       check_errors("ring flow error flags");
+    endtask
+
+    // The tile behind the DUT reserves the DUT's word in a slot that the DUT
+    // gained by a reservation, and the word comes back complete while the DUT
+    // holds a new reservation. The DUT must take that slot for its next word.
+    // The tile behind is timed to reserve in the cycle that the word passes
+    // it, one lap after the DUT's first reservation.
+    task reserved_own_slot(ring_model ring);
+      logic [4:0] send_op;
+      logic [1:0] enable_other;
+      int         upstream;
+      int         behind;
+      int         distance;
+      int         reserved;
+      int         taken;
+      int         marked;
+      send_op      = (ring == row) ? M_SENDR : M_SENDC;
+      enable_other = (ring == row) ? 2'b10 : 2'b01;
+      upstream     = (ring.dut + 7) % TILES;
+      behind       = (ring.dut + 1) % TILES;
+      distance     = (behind > ring.dut) ? behind - ring.dut : LAP - (ring.dut - behind);
+      config_write(R_RING_ENABLE, {30'd0, enable_other});
+      network_drain({ring.name, " own reserved slot, receive off"});
+      tick(CONFIG_WINDOW + 2);
+      load_vectors(0, 8, 64);
+      synchronize({ring.name, " own reserved slot words"});
+
+      // stream ahead of the DUT, then the DUT's first reservation
+      reserved = ring.dut_reserved;
+      taken    = ring.dut_own_reserved_taken;
+      for (int i = 0; i < 96; i++) begin
+        ring.tiles[upstream].send(vector_value(0));
+      end
+      tick(LAP);
+      for (int i = 0; i < 4; i++) begin
+        core.push(memory_only(send_op, i, 0, 0));
+      end
+      wait_start = cycle;
+      while (!(ring.dut_reserved > reserved) && waiting(100, {ring.name, " own reserved slot, first reservation"})) begin
+        tick();
+      end
+      marked = cycle - 1;
+
+      // The neighbour's word enters its buffer in the next cycle and is
+      // due for a reservation 9 cycles later, as the DUT's word passes.
+      while (cycle < marked + LAP + distance - 10) begin
+        tick();
+      end
+      ring.tiles[behind].send(vector_value(0));
+      wait_start = cycle;
+      while (!(ring.dut_own_reserved_taken > taken) && waiting(3 * LAP, {ring.name, " own reserved slot taken"})) begin
+        tick();
+      end
+      synchronize({ring.name, " own reserved slot sends"});
+      rings_quiet({ring.name, " own reserved slot"});
+      config_write(R_RING_ENABLE, 32'h3);
+      network_drain({ring.name, " own reserved slot, receive on"});
+      tick(CONFIG_WINDOW + 2);
     endtask
 
     // R2: the tile holds a reservation while two of its words are on a second
@@ -1333,6 +1394,101 @@ package vpe_tests_pkg;
         $sformatf("%s: R3 the tile captured %0d words after the reset, expected 1", ring.name,
                   ring.dut_captures - captures));
       check_words(word, 1, {ring.name, " R3 word after the reset"});
+    endtask
+
+    // ========================================================================
+    // send bound: a tile that keeps interface 6.5 behind its own sends
+    // ========================================================================
+
+    localparam int NEIGHBOUR_WORDS = 22;
+
+    task test_ring_bound();
+      max_cycles = 4000;
+      configure(2'b11);
+      for (int w = 0; w < 8; w++) begin
+        store_write(w, vector_value(0));
+      end
+      network_drain("send bound words");
+      case_r4_send_bound(row, 64);
+      case_r4_send_bound(column, 96);
+      check_errors("send bound error flags");
+    endtask
+
+    // R4: a sender five taps upstream fills every slot with words that a
+    // receiver three taps upstream refuses. The tile takes them all, then
+    // issues eight sends and a receive for each word of its upstream
+    // neighbour, which starts sending after the fourth send. The neighbour
+    // takes every slot that frees, the tile waits behind its fifth send and
+    // refuses the neighbour's words once its FIFO is full, and its next
+    // reservation falls due on such a word. It must leave that word
+    // unreserved and keep reusing its own slot, so every word arrives.
+    task case_r4_send_bound(ring_model ring, int word);
+      logic [4:0] send_op;
+      logic [4:0] receive_op;
+      int         sender;
+      int         receiver;
+      int         upstream;
+      int         filler;
+      int         captures;
+      int         unmarked;
+      int         last_capture;
+      bench_log::note({"case R4, send bound kept behind a refused word, ", ring.name});
+      send_op    = (ring == row) ? M_SENDR : M_SENDC;
+      receive_op = (ring == row) ? M_RECVR : M_RECVC;
+      sender     = (ring.dut + 3) % TILES;
+      receiver   = (ring.dut + 5) % TILES;
+      upstream   = (ring.dut + 7) % TILES;
+      filler     = (ring.dut + 1) % TILES;
+      load_vectors(0, 8, 0);
+      synchronize({ring.name, " R4 words"});
+
+      // the receiver holds five words and stops popping
+      ring.tiles[receiver].sink = 1'b0;
+      for (int i = 0; i < RECEIVE_ENTRIES - 1; i++) begin
+        ring.tiles[filler].send(vector_value(0));
+        core.push(memory_only(receive_op, 8, 0, 0));
+      end
+      synchronize({ring.name, " R4 receiver filled"});
+      rings_quiet({ring.name, " R4 receiver filled"});
+
+      // the tile's program, kept to four sends between two points
+      captures = ring.dut_captures;
+      unmarked = ring.dut_refused_unmarked;
+      for (int i = 0; i < 16; i++) begin
+        ring.tiles[sender].send(vector_value(0));
+        core.push(memory_only(receive_op, 8 + i % 4, 0, 0));
+      end
+      for (int i = 0; i < 8; i++) begin
+        core.push(memory_only(send_op, i, 0, 0));
+      end
+      for (int i = 0; i < NEIGHBOUR_WORDS; i++) begin
+        core.push(memory_only(receive_op, 8 + i % 4, 0, 0));
+      end
+      wait_start = cycle;
+      while (!(ring.dut_captures >= captures + 16) && waiting(200, {ring.name, " R4 words of the sender taken"})) begin
+        tick();
+      end
+
+      // The fourth send issues 6 cycles after the last capture. The
+      // neighbour starts 2 cycles later, and the receiver pops from 5 cycles
+      // after that.
+      last_capture = ring.dut_capture_cycle[ring.dut_capture_cycle.size() - 1];
+      while (cycle < last_capture + 8) begin
+        tick();
+      end
+      for (int i = 0; i < NEIGHBOUR_WORDS; i++) begin
+        ring.tiles[upstream].send(vector_value(0));
+      end
+      tick(5);
+      ring.tiles[receiver].sink = 1'b1;
+
+      synchronize({ring.name, " R4 program"}, 1000);
+      rings_quiet({ring.name, " R4"}, 1000);
+      bench_log::check(ring.dut_refused_unmarked > unmarked,
+        $sformatf("%s: R4 no reservation fell due on a word that the tile refused", ring.name));
+      store_vectors(8, 4, word);
+      synchronize({ring.name, " R4 last words"});
+      check_words(word, 4, {ring.name, " R4 last words of the neighbour"});
     endtask
 
     // ========================================================================
@@ -2302,10 +2458,28 @@ package vpe_tests_pkg;
     // run the selected test
     // ========================================================================
 
+    // A run may list several tests with commas between them, which then run
+    // one after another in the same simulation.
     task run();
+      string names[$];
+      int    first;
       drive_idle();
       tick(8);
-      case (test)
+      first = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if ((i == test.len()) || (test[i] == ",")) begin
+          names.push_back(test.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      foreach (names[n]) begin
+        run_test(names[n]);
+      end
+      finish_run();
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload":   test_workload();
         "isa":        test_isa();
         "ring": begin
@@ -2314,6 +2488,7 @@ package vpe_tests_pkg;
             "flow":   test_ring_flow();
             "reset":  test_ring_reset();
             "rate":   test_ring_rate();
+            "bound":  test_ring_bound();
             default:  bench_log::fail({"unknown ring phase ", phase});
           endcase
         end
@@ -2323,9 +2498,8 @@ package vpe_tests_pkg;
         "reset":      test_reset();
         "conflict":   test_conflict();
         "stride":     test_stride();
-        default:      bench_log::fail({"unknown test ", test});
+        default:      bench_log::fail({"unknown test ", name});
       endcase
-      finish_run();
     endtask
   endclass
 
