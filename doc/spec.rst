@@ -261,8 +261,9 @@ which GENERATION software writes after a reset       one that differs from the o
 =================================================== ================================================
 
 The models are ``model/dma.m`` (two tiles, two queue slots, a reset),
-``model/ring.m`` (three taps, a lap of 6, one-entry FIFOs, three words a
-sender) and ``model/tap.m`` (one tap cycle by cycle against an abstract
+``model/ring.m`` (three taps, a lap of 6, one-entry FIFOs, two words for
+each of two tiles and a program of four SENDs whose receives wait behind
+them) and ``model/tap.m`` (one tap cycle by cycle against an abstract
 ring). Their counterexamples, and what each model leaves out, are listed with
 them in the model folder.
 

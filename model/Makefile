@@ -12,7 +12,7 @@ MODELS  := dma ring tap
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --pack-state off
 CFLAGS      := -std=gnu11 -O2 -mcx16
 
-.PHONY: all $(MODELS)
+.PHONY: all previous $(MODELS)
 
 all: $(MODELS)
 
@@ -22,10 +22,27 @@ $(MODELS): %: $(BUILD)/%
 	@grep -E "states, |No error found|error\(s\) found" $(BUILD)/$*.log
 	@grep -q "No error found" $(BUILD)/$*.log
 
+# The reservation rule that interface 6.4 replaced, without the reset, must
+# fail the progress check with the trace of counterexample R4.
+previous: $(BUILD)/ring_previous
+	timeout 300 $< > $(BUILD)/ring_previous.log 2>&1 || true
+	@grep -E "states, |No error found|error\(s\) found|Assertion failed" $(BUILD)/ring_previous.log
+	@grep -q "Assertion failed.*no progress" $(BUILD)/ring_previous.log
+
+# One thread, so that the search and its trace are the same on every run.
+$(BUILD)/ring_previous.c: $(BUILD)/ring_previous.m
+	$(RUMUR) --threads 1 --deadlock-detection off --pack-state off --output $@ $<
+
+$(BUILD)/ring_previous.m: ring.m | $(BUILD)
+	sed -e 's/^\(  MEND  *: \)true;/\1false;/' -e 's/^\(  RESETS  *: \)1;/\10;/' $< > $@
+
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
 $(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD):

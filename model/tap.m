@@ -22,6 +22,12 @@ const
   RESETS        : 1;      -- resets of the tile
   TOGGLES       : 0;      -- changes of the receive enable, besides reset
 
+  -- reservation rule of interface 6.4, false for the rule it replaced
+  MEND          : true;
+  MARK_TAKEN    : MEND;   -- mark only a word whose bit the tap leaves set
+  TAKE_FREE     : MEND;   -- a tap with a reservation still takes a free slot
+  LAP_GIVE_UP   : MEND;   -- a reservation ends when its slot comes round again
+
 type
   pos_t   : 0..LAP-1;
   hops_t  : 0..N-1;
@@ -62,6 +68,7 @@ var
   sendbuf   : array [0..BUFFER-1] of seq_t;
   held      : buf_t;
   pending   : boolean;
+  resv_slot : pos_t;              -- slot count of the marked word
   waited    : wait_t;
 
   written   : seq_t;
@@ -217,6 +224,7 @@ procedure tap(var w: word_t; pop: boolean);
 var d: dist_t;
     own, other, mine, open, room, capture, skip, refuse: boolean;
     complete_own, free_slot, reserved_slot, eligible, inject, mark: boolean;
+    lap_over: boolean;
 begin
   -- receive FIFO pop in X frees its entry for a capture in the same cycle
   room := used < DEPTH | pop;
@@ -284,8 +292,13 @@ begin
                    | (complete_own & w.resv);
   eligible := run & settled & held > 0
               & !exists p: pos_t do p != count & resend[p] endexists;
-  inject := eligible & ((free_slot & !pending) | (reserved_slot & pending));
-  mark := run & settled & held > 0 & !pending & waited = RESERVE_AFTER & other & !w.resv;
+  inject := eligible & ((free_slot & (TAKE_FREE | !pending)) | (reserved_slot & pending));
+  mark := run & settled & held > 0 & !pending & waited = RESERVE_AFTER & other & !w.resv
+          & (!refuse | !MARK_TAKEN);
+  lap_over := false;
+  if pending then
+    lap_over := LAP_GIVE_UP & resv_slot = count;
+  end;
 
   if inject then
     assert !second_lap_of(0, place) "injection while an own word is on a second lap";
@@ -339,9 +352,10 @@ begin
   -- reservation
   if mark then
     pending := true;
-  elsif pending & reserved_slot then
-    -- taken, or let pass while an own word is on a second lap
+    resv_slot := count;
+  elsif pending & (reserved_slot | inject | lap_over) then
     pending := false;
+    undefine resv_slot;
   end;
   if inject | pending | held = 0 | !run then
     waited := 0;
@@ -368,6 +382,7 @@ begin
   undefine sendbuf;
   held := 0;
   pending := false;
+  undefine resv_slot;
   waited := 0;
   -- words written but not injected are lost with the buffer
   written := next_own;
