@@ -37,7 +37,8 @@ view                             contents
 ``vpe_tile_tt.spef``             extracted parasitics of the TT session
 ``vpe_tile_ff.spef``             extracted parasitics of the FF session
 ``vpe_tile_func.sdc``            constraints of the functional mode
-``vpe_tile_shift.sdc``           constraints of the scan shift mode
+``vpe_tile_shift.sdc``           constraints of the scan shift mode, with
+                                 ``scan_en`` free
 ================================ =============================================
 
 ASAP7 has one set of RC rules, so the three SPEF files hold the same
@@ -80,6 +81,13 @@ cell (BUFx4_ASAP7_75t_R) gives into the tile's largest input load, and the
 early arcs with a sharp edge. Each data input of both libraries carries
 that figure as its ``max_transition``, so the top's slew check holds its
 drivers to it.
+
+The functional mode holds ``scan_en`` low, which leaves the scan ports
+without arcs, so the view sessions free it again. The models then carry
+setup and hold arcs of ``scan_en`` (to the scan flops and the clock gates'
+test enables) and of ``scan_in``, and clock-to-output arcs of ``scan_out``,
+and a top times them in its shift mode with ``vpe_tile_shift.sdc``, in which
+``scan_en`` is free against its 4,000 ps budget.
 
 OpenSTA subtracts a model's clock tree path from the clock's arrival at the
 model's clock pin on every arc, with an ideal and with a propagated clock,

@@ -326,7 +326,10 @@ order of the clock leaves that the flops hang on, so that consecutive flops
 share a leaf or hang on neighbouring leaves and shift meets hold by order,
 with few hold buffers.
 ``scan_en`` drives the test enable of every clock gate. The ``func`` mode
-holds ``scan_en`` at 0 by case analysis, and the ``shift`` mode holds it at 1.
+holds ``scan_en`` at 0 by case analysis. The ``shift`` mode leaves it free at
+the 10 ns shift period, so its paths to the scan flops' SE pins and the
+gates' test enables are timed against its 4,000 ps budget at SS and FF,
+beside the shift and capture paths of every flop.
 
 7 Floorplan
 ===========

@@ -56,6 +56,11 @@ set ::env(SIGNOFF_MODE) func
 read_routed_timing $view_dir/vpe_tile_$suffix.spef $view_sdc
 set_drive 0 [get_ports clk]
 
+# The functional mode holds scan_en low, which would leave scan_en and
+# scan_in without arcs. The models free it, so that the top can time the
+# scan ports in its shift mode.
+unset_case_analysis [get_ports scan_en]
+
 # =============================================================================
 # Views
 # =============================================================================

@@ -76,11 +76,9 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# The shift mode holds scan_en high, so every scan flop takes SI and every
-# clock gate is open.
-if {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# The shift mode leaves scan_en free, so its paths to the scan flops and the
+# clock gates' test enables are timed against the shift budget, both for the
+# switch into shift and for the switch back to capture.
 
 # =============================================================================
 # Drivers, loads and derates
