@@ -169,13 +169,16 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
 # A configuration may run its own port stage (PORTS_SCRIPT) that builds on the
 # tile's, and a session ahead of it (PORTS_PRE); the tile's stamp lists the
 # same files as before.
+# The tile's session ahead of it lists the hold and slew misses that the ECO
+# left (flow/scripts/ports_list.tcl), and its port stage mends them.
 PORTS_SCRIPT ?= flow/scripts/eco_ports.tcl
-PORTS_PRE    ?=
+PORTS_PRE    ?= flow/scripts/ports_list.tcl
+PORTS_LIST   ?= ports_list_5_eco.txt
 $(eval $(call stamp,eco_ports,$(sort $(PORTS_SCRIPT) flow/scripts/eco_ports.tcl) $(PORTS_PRE) $(FLOW_COMMON)))
 $(PNR_DIR)/5_ports.odb: $(PNR_DIR)/5_eco.odb $(STAMP_DIR)/eco_ports.md5
 	$(if $(PORTS_PRE),@$(OPENROAD_STAGE) $(PORTS_PRE) > $(PNR_DIR)/logs/ports_pre.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/ports_pre.log; exit 1; })
-	$(call run_stage,$(PORTS_SCRIPT),$@)
+	$(call run_eco,$(PORTS_SCRIPT),5_ports,PORTS_LIST=$(PORTS_LIST))
 
 $(eval $(call stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_ports.odb $(STAMP_DIR)/finish.md5

@@ -21,7 +21,7 @@ LP_SOURCES := $(sort $(wildcard rtl/*.sv)) $(LP_PATCHES) flow/config.mk lowpower
 LP_MAKE = $(MAKE) --no-print-directory \
             SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr VIEW_DIR=$(LP_DIR)/views \
             FLOW_CONFIG=lowpower/config.mk FLOW_SETTINGS=lowpower/settings.tcl VPE_GRADE=lp \
-            CTS_SCRIPT=lowpower/cts.tcl PORTS_SCRIPT=lowpower/eco_ports.tcl PORTS_PRE=lowpower/hold_ss.tcl \
+            CTS_SCRIPT=lowpower/cts.tcl PORTS_SCRIPT=lowpower/eco_ports.tcl PORTS_PRE=lowpower/hold_ss.tcl PORTS_LIST= \
             FLOW_ECO_SETTINGS=lowpower/eco_settings.tcl \
             SYNTH_SOURCES="$(LP_SOURCES)" SYNTH_PREREQUISITES=$(LP_TREE)/.patched
 

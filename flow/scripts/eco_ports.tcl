@@ -60,6 +60,67 @@ foreach bterm [$block getBTerms] {
 utl::report "eco_ports: $buffered input ports buffered"
 
 # =============================================================================
+# Hold and slew left by the ECO
+# =============================================================================
+
+# The list comes from flow/scripts/ports_list.tcl at FF. A hold endpoint
+# takes a BUFx2 (about 9 ps at FF) for each 9 ps of its gap. A net near the
+# slew limit has its buffer or inverter driver sized up where a stronger one
+# exists, and otherwise gets a buffer halfway along, between the driver and
+# its loads, to split the wire.
+if {[info exists ::env(PORTS_LIST)] && $::env(PORTS_LIST) ne ""} {
+  set channel [open $report_dir/$::env(PORTS_LIST)]
+  set list_lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set hold_count 0
+  set slew_count 0
+  foreach line $list_lines {
+    if {[lindex $line 0] eq "hold"} {
+      lassign $line - pin_name slack
+      set pin [get_pins [string map {\\ {}} $pin_name]]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set count [expr {int(ceil((3.0 - $slack) / 9.0))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_ports
+        incr hold_count
+      }
+    } elseif {[lindex $line 0] eq "slew"} {
+      set net [$block findNet [lindex $line 1]]
+      set driver [[$net getFirstOutput] getInst]
+      set kind [[$driver getMaster] getName]
+      set stronger [dict get {BUF BUFx16f_ASAP7_75t_L INV INVx8_ASAP7_75t_L} \
+                      [expr {[string match INV* $kind] ? "INV" : "BUF"}]]
+      set drive 0
+      set strongest 0
+      if {[regexp {^(BUF|INV)x(\d+)} $kind -> - drive]} { regexp {x(\d+)} $stronger -> strongest }
+      if {$drive < $strongest} {
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+        utl::report "eco_ports: slew on [$net getName], driver [$driver getName] $kind sized to $stronger"
+      } else {
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [$driver getLocation] x y
+        set place [list [ord::dbu_to_microns [expr {int(($x + $sum_x / [llength $loads]) / 2)}]] \
+                        [ord::dbu_to_microns [expr {int(($y + $sum_y / [llength $loads]) / 2)}]]]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $place -buffer_name slew_ports
+        utl::report "eco_ports: slew on [$net getName], driver [$driver getName] $kind, buffer halfway to [llength $loads] loads"
+      }
+      incr slew_count
+    }
+  }
+  utl::report "eco_ports: $hold_count hold buffers, $slew_count nets near the slew limit"
+}
+
+# =============================================================================
 # Legalization and incremental route
 # =============================================================================
 
