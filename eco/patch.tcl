@@ -107,11 +107,20 @@ proc earlier {rank best} {
   return [expr {$register < $best_register || ($register == $best_register && $length < $best_length)}]
 }
 
+# The plan escapes brackets as the database names escaped identifiers, but
+# a port's bus bit (scan_out[2]) is stored bare.
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+  return $net
+}
+
 proc patch_net {reference} {
-  global block outputs copy_outputs
+  global outputs copy_outputs
   if {[regexp {^gate:(\d+)$} $reference -> index]} { return [lindex $outputs $index] }
   if {[regexp {^copy:(\d+)$} $reference -> index]} { return [lindex $copy_outputs $index] }
-  return [$block findNet $reference]
+  return [find_net $reference]
 }
 
 # Each gate adds a source register's partner to one of the register's nets
@@ -140,7 +149,7 @@ foreach gate $patch_gates {
   set best_inverted ""
   foreach partner [dict get $partner_nets $source] {
     lassign $partner partner_name polarity
-    set candidate [$block findNet $partner_name]
+    set candidate [find_net $partner_name]
     set driver [$candidate getFirstOutput]
     set from_register [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]}]
     set rank [list [expr {!$from_register}] [net_distance $candidate $place]]
@@ -238,7 +247,7 @@ if {[llength $patch_copies]} {
 # A gate whose every output lost its loads is removed, and so on up its
 # inputs. Spares, registers and kept cells stay.
 foreach gate $patch_gates {
-  set driver [[$block findNet [lindex $gate 0]] getFirstOutput]
+  set driver [[find_net [lindex $gate 0]] getFirstOutput]
   if {$driver ne "NULL"} { lappend candidates [$driver getInst] }
 }
 set removed 0

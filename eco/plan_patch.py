@@ -476,9 +476,19 @@ def main():
                 pairs.append((key[6:], candidates[0][6:]))
         if not pairs:
             break
+        # The frozen name can belong to another cell of the patched netlist,
+        # since unnamed cells are numbered in one sequence. That cell moves to
+        # a free name first, as gate names carry no meaning here.
+        instances = patched.netlist.instances
         for old, new in pairs:
-            patched.netlist.instances[new] = patched.netlist.instances.pop(old)
+            if new in instances:
+                spare = new + "_patched"
+                while spare in instances:
+                    spare += "_"
+                instances[spare] = instances.pop(new)
+            instances[new] = instances.pop(old)
             say("paired unnamed register %s with %s" % (old, new))
+        patched = Model(patched.netlist, cells, free)
         patched_ends = dict(patched.evaluate())
     layout_ends = dict(layout.evaluate())
 
