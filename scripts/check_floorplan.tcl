@@ -173,7 +173,8 @@ if {!$open_channels} {
 
 # Once cells are legalized, none comes closer to a macro than its halo, and
 # a bank channel holds only that bank's input registers and their clock
-# gates, the buffers and inverters of repair and hold, and taps. A register
+# gates, the buffers and inverters of repair, hold and the clock tree (the
+# tree builder sets a load inverter beside a leaf buffer), and taps. A register
 # is found behind as many as eleven buffers and inverters, since repair and
 # hold may chain several.
 set bank_cells {}
@@ -231,7 +232,7 @@ foreach inst [expr {$legal ? [$block getInsts] : {}}] {
     if {$x_low >= $left && $x_high <= $right && $y_low >= $bottom && $y_high <= $top} {
       set kind [$master getName]
       if {[dict exists $bank_cells $inst]} continue
-      if {[regexp {^(BUF|INV|HB|TAPCELL|FILLER)} $kind]} continue
+      if {[regexp {^(BUF|INV|CKINV|HB|TAPCELL|FILLER)} $kind]} continue
       incr strangers
       if {$strangers <= 5} { miss "[$inst getName] ($kind) sits in the bank $bank channel" }
     }

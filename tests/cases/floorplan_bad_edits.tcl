@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan_bad_edits.tcl : placed database with three floorplan faults
+# floorplan_bad_edits.tcl : placed database with four floorplan faults
 # =============================================================================
 
 read_db $::env(BAD_SOURCE)
@@ -34,6 +34,23 @@ set output [[$flop findITerm QN] getNet]
 foreach iterm [$output getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     $iterm disconnect
+  }
+}
+
+# a logic cell moved into the bank 2 channel
+set low ""
+set high ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {u_bank2\W+u_sram_lo} [$inst getName]]} { set low [$inst getBBox] }
+  if {[regexp {u_bank2\W+u_sram_hi} [$inst getName]]} { set high [$inst getBBox] }
+}
+set middle_x [expr {([$low xMax] + [$high xMin]) / 2}]
+set middle_y [expr {([$low yMin] + [$low yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[string match NAND2x1* [[$inst getMaster] getName]]} {
+    $inst setLocation $middle_x $middle_y
+    break
   }
 }
 
