@@ -223,8 +223,8 @@ stalls.
 ================================================== ================================
 condition                                          applies to
 ================================================== ================================
-ra, rb of the arithmetic slot and v read by ST,    producer in the arithmetic slot:
-STP, SENDR, SENDC or DMAQ                          distance 5 or more;
+ra of FMA, MUL and ADD, rb of FMA and MUL, and v   producer in the arithmetic slot:
+read by ST, STP, SENDR, SENDC or DMAQ              distance 5 or more;
                                                    producer LD, LDP, RECVR, RECVC:
                                                    distance 4 or more
 rc of FMA and ADD                                  arithmetic producer: distance 2
@@ -239,6 +239,11 @@ at most imm[2:0] transfers are incomplete          DMAWAIT
 in this cycle
 no DMA bubble is due (section 3.4)                 every bundle
 ================================================== ================================
+
+Every earlier bundle still in flight that writes the register counts as a
+producer, also when a later bundle writes it again. After LD r3 and a MUL to
+r3 one cycle later, an ADD that reads r3 as rc issues four cycles after the
+LD at the earliest.
 
 Every result is written to the register file five cycles after its bundle
 issues, so writes complete in issue order. When both slots of one bundle write
@@ -296,11 +301,16 @@ incomplete from the issue of its DMAQ until it and every older transfer have
 completed, so transfers retire in queue order and DMAWAIT never releases while
 an older buffer is still being filled.
 
+A transfer moves its beats row by row, in beat order within a row, and all
+its flits, a put's FENCE included, leave before the next transfer's first.
+The FENCE goes to offset 0 of the remote node.
+
 3.3 Reply tags
 --------------
 
-Each of the 8 queue slots has an epoch bit. It is 0 on the slot's first use
-after reset and toggles each time the slot is reused. A READ carries in ``data[31:0]`` the reply address, and a FENCE the
+The transfers after a reset take queue slots 0 to 7 in turn. Each slot has
+an epoch bit. It is 0 on the slot's first use after reset and toggles each
+time the slot is reused. A READ carries in ``data[31:0]`` the reply address, and a FENCE the
 acknowledge address, built as below, with the tile's NODE in bits 31:20.
 
 =========== ==========================================
@@ -366,12 +376,15 @@ The offsets of a tile are mapped as below.
 offset              contents
 =================== =================================================
 0x00000 to 0x07FFF  local store, 16-byte words
-0x08000 to 0x080FF  registers, one each 16 bytes (read by READ)
+0x08000 to 0x080FF  registers, one each 16 bytes, read by READ; a
+                    WRITE there is dropped and sets ERROR.BAD_ADDRESS
 other               WRITE dropped, READ answered with zeros;
                     both set ERROR.BAD_ADDRESS
 =================== =================================================
 
 A READ of a register returns its value in ``data[31:0]`` and zeros above.
+Bits 3:0 of a WRITE, READ or CONFIG address, and the offset of a received
+FENCE, are ignored.
 
 4.3 Serving remote requests
 ---------------------------
@@ -399,14 +412,16 @@ index   name            bits   meaning
                         4      GENERATION written since reset
 ======= =============== ====== ==========================================================
 
-The ERROR flags are listed below.
+Indices 5 to 15 read as zero and ignore CONFIG writes. The ERROR flags are
+listed below. A flag set in the cycle in which a CONFIG clears it stays set.
 
 ===== ==================== =====================================================
 bit   flag                 set by
 ===== ==================== =====================================================
 0     RELEASE_UNEXPECTED   a barrier release while ``barrier_arrive`` is low
 1     REPLY_UNMATCHED      a REPLY or FENCE_ACK that matches no waiting transfer
-2     BAD_ADDRESS          a WRITE or READ outside the offsets of section 4.2
+2     BAD_ADDRESS          a READ outside the offsets of section 4.2, or a WRITE
+                           outside the local store
 3     BAD_KIND             a flit of kind 6 or 7
 4     ILLEGAL_OP           a reserved operation in either slot
 ===== ==================== =====================================================
@@ -516,22 +531,25 @@ t + 2 to u + 2            ``issue_ready``, ``net_in_ready`` and
                           ``net_in_rsp_ready`` are low
 ends of t + 2 to u + 2    control state, address registers, configuration
                           registers and queues are cleared to 0
+t + 2 to u + 2            the ring taps act as in reset (section 6.3)
 u + 3                     the ports accept transfers again
+u + 3 to u + 18           the ring taps inject and reserve nothing
 ========================= ===================================================
 
-A transfer accepted before cycle t + 2 is discarded with the rest of the
-state. The register file and the local store keep their contents. The ring
-registers, the ring return paths and the memory return channel keep moving
-through a reset, and a tile in reset frees or re-sends its own returning
+The tile completes each register-file and bank write that falls due by the
+end of t + 2 and drops every later one, so a WRITE accepted in t lands and
+one accepted in t + 1 does not. The register file and the local store keep
+their contents. The ring registers, the ring return paths and the memory
+return channel keep moving through a reset, and a tile in reset frees or re-sends its own returning
 words as usual, so its neighbours lose nothing. Replies to transfers that were
 in flight at reset are dropped once software writes a new GENERATION, which
 it must do after every reset before it queues a transfer. The new value must
 differ from the one in use before the reset, because the reset clears the
-epochs. For one lap (16 cycles) after a reset the taps inject and reserve
-nothing, while the re-send map of the tap is rebuilt. Software should set
-RING_ENABLE no earlier than 16 cycles after a reset ends, or words refused
-before the reset may be captured out of order. Software should
-reset a tile only when no other tile waits for a FENCE_ACK or REPLY from it.
+epochs. The lap in which the taps inject and reserve nothing rebuilds the
+re-send map of each tap. Software should set RING_ENABLE no earlier than 16
+cycles after a reset ends, or words refused before the reset may be captured
+out of order. Software should reset a tile only when no other tile waits for
+a FENCE_ACK or REPLY from it.
 
 8 Ordering
 ==========
@@ -547,10 +565,17 @@ load/store and DMA port on one address          accesses take effect in the orde
 both slots of a bundle write one register       the memory slot's result is written
 two ring senders want one slot                  the first sender that the slot passes takes it
 receive FIFO full                               the word is refused, the sender is blocked (section 6.3)
-CONFIG during a transfer                        takes effect for flits after it; a new GENERATION makes
-                                                the replies of running transfers unmatched
+CONFIG during a transfer                        takes effect at the end of the cycle in which the request
+                                                class serves it, as below
 CONFIG and a WRITE to one tile                  taken in the order the request class accepted them
 release with no barrier pending                 ERROR.RELEASE_UNEXPECTED, no other effect
 reset in mid-traffic                            section 7
 first cycle after reset                         the transfer is accepted and executed normally
 =============================================== ==========================================================
+
+A CONFIG takes effect at the end of the cycle in which the request class
+serves it, which is the cycle after its acceptance when no request waits
+ahead of it. A response accepted before then is matched against the old
+GENERATION, and RING_ENABLE acts on the words at the tap from the next cycle.
+Flits sent after it carry the new NODE and GENERATION, so a new GENERATION
+leaves unmatched only the responses to flits sent before it.
