@@ -9,18 +9,18 @@ vpe_tile,bench_ring_words_per_cycle,1
 vpe_tile,bench_row_hop_cycles,1
 vpe_tile,bench_stride_dma_beats_per_cycle,0.15
 vpe_tile,bench_stride_mem_per_cycle,0.858
-vpe_tile,cell_area_um2,10416.7
+vpe_tile,cell_area_um2,10450.3
 vpe_tile,core_area_um2,41665
 vpe_tile,die_area_um2,43447.2
 vpe_tile,excepted_endpoints,0
-vpe_tile,exceptions,2
-vpe_tile,hold_slack_ns,0.001664
+vpe_tile,exceptions,1
+vpe_tile,hold_slack_ns,0.005042
 vpe_tile,period_ns,1.176
-vpe_tile,power_mw,71.6035
-vpe_tile,setup_slack_ns,0.005341
-vpe_tile,synth_cells,71129
-vpe_tile,timed_endpoints,50168
-vpe_tile,wire_length_um,834444
+vpe_tile,power_mw,71.4541
+vpe_tile,setup_slack_ns,0.003763
+vpe_tile,synth_cells,71421
+vpe_tile,timed_endpoints,61652
+vpe_tile,wire_length_um,830979
 vpe_tile_1ghz,bench_col_hop_cycles,1
 vpe_tile_1ghz,bench_dma_bytes_per_cycle,16
 vpe_tile_1ghz,bench_load_to_use_cycles,4
@@ -31,18 +31,18 @@ vpe_tile_1ghz,bench_ring_words_per_cycle,1
 vpe_tile_1ghz,bench_row_hop_cycles,1
 vpe_tile_1ghz,bench_stride_dma_beats_per_cycle,1
 vpe_tile_1ghz,bench_stride_mem_per_cycle,1
-vpe_tile_1ghz,cell_area_um2,10453
+vpe_tile_1ghz,cell_area_um2,10526.5
 vpe_tile_1ghz,core_area_um2,41665
 vpe_tile_1ghz,die_area_um2,43447.2
 vpe_tile_1ghz,excepted_endpoints,0
-vpe_tile_1ghz,exceptions,2
-vpe_tile_1ghz,hold_slack_ns,0.005851
+vpe_tile_1ghz,exceptions,1
+vpe_tile_1ghz,hold_slack_ns,0.00447
 vpe_tile_1ghz,period_ns,1
-vpe_tile_1ghz,power_mw,84.679
-vpe_tile_1ghz,setup_slack_ns,0.00612
-vpe_tile_1ghz,synth_cells,70959
-vpe_tile_1ghz,timed_endpoints,50168
-vpe_tile_1ghz,wire_length_um,830894
+vpe_tile_1ghz,power_mw,84.7953
+vpe_tile_1ghz,setup_slack_ns,0.003763
+vpe_tile_1ghz,synth_cells,71641
+vpe_tile_1ghz,timed_endpoints,61652
+vpe_tile_1ghz,wire_length_um,833684
 vpe_tile_eco,bench_col_hop_cycles,1
 vpe_tile_eco,bench_dma_bytes_per_cycle,16
 vpe_tile_eco,bench_load_to_use_cycles,4
@@ -53,18 +53,18 @@ vpe_tile_eco,bench_ring_words_per_cycle,1
 vpe_tile_eco,bench_row_hop_cycles,1
 vpe_tile_eco,bench_stride_dma_beats_per_cycle,1
 vpe_tile_eco,bench_stride_mem_per_cycle,1
-vpe_tile_eco,cell_area_um2,10420.5
+vpe_tile_eco,cell_area_um2,10453.6
 vpe_tile_eco,core_area_um2,41665
 vpe_tile_eco,die_area_um2,43447.2
 vpe_tile_eco,excepted_endpoints,0
-vpe_tile_eco,exceptions,2
-vpe_tile_eco,hold_slack_ns,0.001401
+vpe_tile_eco,exceptions,1
+vpe_tile_eco,hold_slack_ns,0.005347
 vpe_tile_eco,period_ns,1.176
-vpe_tile_eco,power_mw,71.5972
-vpe_tile_eco,setup_slack_ns,0.005301
-vpe_tile_eco,synth_cells,70901
-vpe_tile_eco,timed_endpoints,50168
-vpe_tile_eco,wire_length_um,835226
+vpe_tile_eco,power_mw,71.4471
+vpe_tile_eco,setup_slack_ns,0.004008
+vpe_tile_eco,synth_cells,71568
+vpe_tile_eco,timed_endpoints,61652
+vpe_tile_eco,wire_length_um,831672
 vpe_tile_lp,bench_col_hop_cycles,1
 vpe_tile_lp,bench_dma_bytes_per_cycle,16
 vpe_tile_lp,bench_load_to_use_cycles,4

@@ -28,13 +28,11 @@ gds   = "$eco/pnr/6_final.gds"
 # =============================================================================
 
 # Only the patch gates and their nets may differ from the layout of record.
+# The change on the rebuilt tile adds its 27 gates and wires in four spares,
+# and removes, resizes and moves no cell (runs/late_change_cells.txt).
 [frozen]
 start = "$start/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gate that the change leaves without a load, and two gates that setup
-# repair made wider, which moved one site to fit (runs/late_change_cells.txt).
-except = ["_119605_", "_074125_", "_119107_"]
-reason = "_119605_ (OR3x1) is replaced by a copy that takes the changed bank bit; every load moved to the copy, and the gate, left without a load, was removed as dead. _074125_ (OR5x1 to OR5x2) and _119107_ (OR3x1 to OR3x2) lie on changed bank-select paths under 5 ps at SS; setup repair gave them drive 2, and each wider cell moved one site (0.054 um) to legalize"
 
 # =============================================================================
 # Goals of the change
