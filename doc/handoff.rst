@@ -9,9 +9,10 @@ vpe_tile hand-off views
 1 Views
 =======
 
-Two databases are handed off, both signed off in release 1.0
-(``runs/release_1_0.rst``): the tile of record (run 9, ``build/pnr``) and
-the late change of the bank select built on it (``build/eco/pnr``).
+Two databases are handed off, both built with the repaired ring tap and
+signed off at commit 215ee63 (``runs/ring_repair.rst``): the tile
+(``build/pnr``) and the late change of the bank select built on it
+(``build/eco/pnr``).
 ``make views`` writes the tile's views to ``build/views`` and
 ``make eco-views`` those of the late change to ``build/eco/views``, with the
 same file names. Each corner's timing models come from an OpenROAD session
@@ -129,8 +130,9 @@ database and is also each model's clock tree path.
 ============== ============ ============ ============
 database       SS ps        TT ps        FF ps
 ============== ============ ============ ============
-tile (run 9)   293.1        224.3        184.8
-late change    293.3        224.4        184.9
+tile           308.3        238.9        199.3
+late change    308.3        239.0        199.3
+grade          297.1        228.2        189.2
 ============== ============ ============ ============
 
 The ring, return channel and network ports abut: a tile's west (north) edge
@@ -169,20 +171,20 @@ view-check-selftest`` runs it at SS on the frame that
 The figures below are the most optimistic and the most pessimistic
 register of any port group, model slack less flat slack, over the three
 corners (``build/view_check`` and ``build/eco/view_check``, views and check
-of commit d3a38c9).
+of commit 215ee63).
 
 ============== ========== ================== ================== ================== ==================
 database       verdict    setup, most kind   setup, least kind  hold, most kind    hold, least kind
 ============== ========== ================== ================== ================== ==================
-tile (run 9)   pass       +8.4 ps (FF,       -386.5 ps (SS,     +6.3 ps (FF,       -44.1 ps (SS,
-                          ``col_wrap_out``)  ``col_in``)        ``col_wrap_out``)  ``row_in``)
-late change    pass       +8.4 ps (FF,       -386.5 ps (SS,     +6.3 ps (FF,       -44.1 ps (SS,
-                          ``col_wrap_out``)  ``col_in``)        ``col_wrap_out``)  ``row_in``)
+tile           pass       +5.4 ps (FF,       -466.1 ps (SS,     +6.3 ps (FF,       -32.8 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``row_in``)
+late change    pass       +5.4 ps (FF,       -466.2 ps (SS,     +6.3 ps (FF,       -32.8 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``row_in``)
 ============== ========== ================== ================== ================== ==================
 
-Where the models are kinder, by up to 8.4 ps on output groups, the output
+Where the models are kinder, by up to 6.3 ps on output groups, the output
 tables' load and edge terms stand in for the real wire to the pin. Most of
-the pessimism is on input setup, 5 to 24 ps on every input group, from the
+the pessimism is on input setup, 5 to 23 ps on every input group, from the
 input edge budget against the sharper edge of the wrapper's driver. The few
 hundred picoseconds on some ``row_in``, ``col_in`` and ``net_in``
 registers come from the wrapper, not the models: it ties the other bits of

@@ -34,6 +34,8 @@ run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   are
 8     b20aff6  sign-off, 2 ECOs  +11.2    0.0      +5.0     0          0     21,571      76,144
 9     506a501  sign-off, 2 ECOs  +5.3     0.0      +1.7     0          0     21,653      74,664
 10    7ba255e  late change on 9  +5.3     0.0      +1.4     0          0     21,656      74,692
+11    215ee63  sign-off, 2 ECOs  +3.8     0.0      +5.0     0          0     21,686      75,151
+12    215ee63  late change on 11 +4.0     0.0      +5.3     0          0     21,690      75,178
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 
 Run 1 had a register file of 16 entries, the later runs 12. Run 2 repeated
@@ -50,7 +52,10 @@ as rebuilt at commit 6ea74ba, and signed off as ``vpe_tile_eco``. A clean
 clone at commit c95f465 built runs 9 and 10 again, byte for byte the same
 (``clean_clone_rebuild.rst``). Release 1.0, a clean clone of commit af65dd7, built
 them again, byte for byte the same, and signed both off with ``--release``
-(``release_1_0.rst``).
+(``release_1_0.rst``). Runs 11 and 12 are the tile and its late change
+built again from synthesis with the repaired ring tap, ``scan_en`` timed
+in the shift mode and the port stage's mending of the ECO's last hold and
+slew misses (``ring_repair.rst``); the grade was rebuilt beside them.
 
 2 Records
 =========
@@ -101,6 +106,10 @@ record                            decision
                                   850 MHz databases against release 1.0's, the DRC
                                   draws of the grade, and the first release run
                                   from three clones
+``ring_repair.rst``               the ring reservation deadlock and its repair,
+                                  ``scan_en`` timed at sign-off, and the tile,
+                                  the late change and the grade rebuilt and
+                                  signed off
 ``low_power.rst``                 the low-power tile: placement by gate group,
                                   tree-stage fixes, the first build's sign-off,
                                   power by part and by gate group, and its tree
