@@ -220,11 +220,15 @@ constraints (period 1,000 ps, the grade's edge budgets). Its models are
 read back against flat timing at the grade's period by ``make
 grade-own-checks`` (view check with ``VIEW_PERIOD=1000.0``).
 
-The grade is signed off on its run g4 (``runs/grade_1ghz.rst``, sections
-8 and 9). Its views written on that database were read back against flat
-timing with no finding over 10 ps at SS, TT or FF: most kind on setup
-+3.5 ps (TT) and on hold +6.4 ps (FF). They are read as section 2 says for
-the tile's, at the grade's period, with the grade's data input edges
-within the models' ``max_transition``. The grade's clock insertion is
-386.2 ps at SS against the tile's 382.7 ps, so a top that mixes the grades
-in one cluster balances its tree to each tile's own models.
+The grade is signed off on its database rebuilt with the repaired ring tap
+(``runs/ring_repair.rst``). Its views on that database fail the read-back
+against flat timing at SS and TT: the hold arcs of ``col_in_resv`` and
+``col_in_got[0]`` are 10.3 to 12.2 ps kinder than flat, against the limit
+of 10, on paths with 189 to 263 ps of hold slack, and every other group is
+within it (most kind on setup +7.9 ps, FF). A top must not take those two
+hold arcs for closer than flat timing gives them. The views are read as
+section 2 says for the tile's, at the grade's period, with the grade's
+data input edges within the models' ``max_transition``. The grade's clock
+insertion is 388.1 ps at SS against the tile's 402.1 ps, so a top that
+mixes the grades in one cluster balances its tree to each tile's own
+models.

@@ -165,3 +165,21 @@ mutants caught                   30/30, 20/20       30/30, 20/20       30/30, 20
 
 Slack is in ps. IR drop and power are estimates, since they rest on the
 macro's typical-only view.
+
+6 Own checks
+============
+
+The own checks of the tile (``make own-checks``) and of the late change
+(``make eco-checks eco-view-check``) passed, each self-test failing on its
+bad input. Those of the grade (``make grade-own-checks``) passed but for
+the read-back of its views, which reported three findings:
+
+::
+
+  FAIL  view is 10.4 ps kinder on hold at launch_col_in_got_0 (col_in_got[0]): view 227.1 ps, flat 216.6 ps
+  FAIL  view is 12.2 ps kinder on hold at launch_col_in_resv (col_in_resv): view 262.6 ps, flat 250.4 ps
+  view_check TT: FAIL, 1 findings in 69 s
+
+Views of the grade written without freeing ``scan_en`` gave the same two
+findings at SS, so the scan arcs are not their cause. The cause was not
+traced, and the finding stays open.
