@@ -83,6 +83,17 @@ early arcs with a sharp edge. Each data input of both libraries carries
 that figure as its ``max_transition``, so the top's slew check holds its
 drivers to it.
 
+Some data inputs reach their first gate far inside the tile. The column
+ring's inputs, for example, enter at the north edge and run up to 140 um
+to their input buffers, with up to 38 fF on the net. The net's resistance
+shields most of that capacitance from the top's driver. A lumped pin
+capacitance makes the driver slower than flat timing has it, so a hold
+check read with the total would be kinder than flat. The early libraries
+therefore give each data input the near capacitance of its net's pi model
+(the capacitance at the driver's end, at most 8.5 fF), which is the least
+that any driver sees. The late libraries give the total, which is the
+most.
+
 The functional mode holds ``scan_en`` low, which leaves the scan ports
 without arcs, so the view sessions free it again. The models then carry
 setup and hold arcs of ``scan_en`` (to the scan flops and the clock gates'
@@ -170,23 +181,27 @@ view-check-selftest`` runs it at SS on the frame that
 
 The figures below are the most optimistic and the most pessimistic
 register of any port group, model slack less flat slack, over the three
-corners (``build/view_check`` and ``build/eco/view_check``, views and check
-of commit 215ee63).
+corners (``build/view_check``, ``build/eco/view_check`` and
+``build/1ghz/view_check``, views of the databases of commit 215ee63
+written and checked by the scripts of the head).
 
 ============== ========== ================== ================== ================== ==================
 database       verdict    setup, most kind   setup, least kind  hold, most kind    hold, least kind
 ============== ========== ================== ================== ================== ==================
-tile           pass       +5.4 ps (FF,       -466.1 ps (SS,     +6.3 ps (FF,       -32.8 ps (SS,
-                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``row_in``)
-late change    pass       +5.4 ps (FF,       -466.2 ps (SS,     +6.3 ps (FF,       -32.8 ps (SS,
-                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``row_in``)
+tile           pass       +5.4 ps (FF,       -466.1 ps (SS,     +6.3 ps (FF,       -48.3 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``col_in``)
+late change    pass       +5.4 ps (FF,       -466.2 ps (SS,     +6.3 ps (FF,       -48.3 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``col_in``)
+grade          pass       +7.9 ps (FF,       -366.5 ps (SS,     +6.1 ps (FF,       -50.1 ps (SS,
+                          ``col_wrap_out``)  ``row_in``)        ``col_out``)       ``col_in``)
 ============== ========== ================== ================== ================== ==================
 
-Where the models are kinder, by up to 6.3 ps on output groups, the output
-tables' load and edge terms stand in for the real wire to the pin. Most of
-the pessimism is on input setup, 5 to 23 ps on every input group, from the
-input edge budget against the sharper edge of the wrapper's driver. The few
-hundred picoseconds on some ``row_in``, ``col_in`` and ``net_in``
+Where the models are kinder, by up to 7.9 ps on output groups, the output
+tables' load and edge terms stand in for the real wire to the pin. On
+input setup the models are 5 to 23 ps harsher on every input group, from
+the input edge budget against the sharper edge of the wrapper's driver,
+and on input hold 2 to 50 ps, from the near capacitance (section 2.1).
+The few hundred picoseconds on some ``row_in``, ``col_in`` and ``net_in``
 registers come from the wrapper, not the models: it ties the other bits of
 each bus low, and flat timing blocks the paths that pass a gate with a
 tied input (``col_in_got[0]`` meets an AND4 with three other ``got``
@@ -221,14 +236,9 @@ read back against flat timing at the grade's period by ``make
 grade-own-checks`` (view check with ``VIEW_PERIOD=1000.0``).
 
 The grade is signed off on its database rebuilt with the repaired ring tap
-(``runs/ring_repair.rst``). Its views on that database fail the read-back
-against flat timing at SS and TT: the hold arcs of ``col_in_resv`` and
-``col_in_got[0]`` are 10.3 to 12.2 ps kinder than flat, against the limit
-of 10, on paths with 189 to 263 ps of hold slack, and every other group is
-within it (most kind on setup +7.9 ps, FF). A top must not take those two
-hold arcs for closer than flat timing gives them. The views are read as
-section 2 says for the tile's, at the grade's period, with the grade's
-data input edges within the models' ``max_transition``. The grade's clock
-insertion is 388.1 ps at SS against the tile's 402.1 ps, so a top that
-mixes the grades in one cluster balances its tree to each tile's own
-models.
+(``runs/ring_repair.rst``), and its views pass the read-back (section 4).
+The views are read as section 2 says for the tile's, at the grade's
+period, with the grade's data input edges within the models'
+``max_transition``. The grade's clock insertion is 388.1 ps at SS against
+the tile's 402.1 ps, so a top that mixes the grades in one cluster
+balances its tree to each tile's own models.

@@ -107,9 +107,10 @@ record                            decision
                                   draws of the grade, and the first release run
                                   from three clones
 ``ring_repair.rst``               the ring reservation deadlock and its repair,
-                                  ``scan_en`` timed at sign-off, and the tile,
+                                  ``scan_en`` timed at sign-off, the tile,
                                   the late change and the grade rebuilt and
-                                  signed off
+                                  signed off, and the early models' input
+                                  capacitance
 ``low_power.rst``                 the low-power tile: placement by gate group,
                                   tree-stage fixes, the first build's sign-off,
                                   power by part and by gate group, and its tree

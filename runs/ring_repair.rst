@@ -183,3 +183,48 @@ the read-back of its views, which reported three findings:
 Views of the grade written without freeing ``scan_en`` gave the same two
 findings at SS, so the scan arcs are not their cause. The cause was not
 traced, and the finding stays open.
+
+7 Timing models of long input nets
+==================================
+
+The two findings come from the input capacitance of the early models. The
+column ring's inputs enter at the north edge, and on the grade the input
+buffer of ``col_in_resv`` stands 143 um from its pin, with 30.1 fF on the
+net (a pi model of 3.3 fF at the pin, 2.9 kOhm and 26.8 fF beyond). Flat
+timing sees the top's driver into that pi model, the model session into
+the lumped 30.3 fF that the frame gives the pin:
+
+::
+
+  flat   48.16  390.22 ^ drive_col_in_resv/Y (BUFx4_ASAP7_75t_R)
+  view   81.12  423.18 ^ drive_col_in_resv/Y (BUFx4_ASAP7_75t_R)
+
+The arc inside the tile, timed with a sharp edge at the pin, was 20.8 ps
+faster than flat, which left the model 12.2 ps kinder on hold. The early
+libraries now give each data input the near capacitance of its net's pi
+model, at most 8.5 fF, the least that any driver sees, and the late
+libraries keep the total (``flow/scripts/views.tcl``). The databases are
+unchanged, and the views of all three were written again and read back
+(``make view-check``, ``make eco-view-check``, ``make grade-view-check
+VIEW_CHECK_DIR=build/1ghz/view_check VIEW_PERIOD=1000.0``).
+
+The table gives the hold figures of the read-back, model slack less flat
+slack at the most optimistic and the most pessimistic register of any
+port group, over SS, TT and FF, before and after the change.
+
+=========== ===================== ===================== ===================== =====================
+database    most kind, before     most kind, after      least kind, before    least kind, after
+=========== ===================== ===================== ===================== =====================
+tile        +6.3 (FF, col_out)    +6.3 (FF, col_out)    -32.8 (SS, row_in)    -48.3 (SS, col_in)
+late change +6.3 (FF, col_out)    +6.3 (FF, col_out)    -32.8 (SS, row_in)    -48.3 (SS, col_in)
+grade       +12.2 (SS, col_in)    +6.1 (FF, col_out)    -25.4 (SS, net_in)    -50.1 (SS, col_in)
+=========== ===================== ===================== ===================== =====================
+
+The figures are in ps. The grade passed at every corner after the change,
+as the tile and the late change did before and after it.
+
+The setup figures did not change. The input groups' hold models are now 2
+to 50 ps harsher than flat, since a driver of the top sees more than the
+near capacitance. The view check's self-test still fails on the frame (77
+findings at SS). The input buffers were not moved toward their pins, which
+would shorten those nets but change the layouts.

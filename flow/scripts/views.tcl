@@ -114,6 +114,30 @@ proc port_slacks {ports} {
 set derated_in  [port_slacks $data_inputs]
 set derated_out [port_slacks $outputs]
 
+# Input capacitance of the early library
+# A port net that runs far into the tile shields most of its capacitance
+# from the top's driver, and a lumped total then makes that driver slower
+# than flat timing has it, so the top's hold would read kinder. The early
+# library gives each data input the near capacitance of its net's pi model,
+# which no driver sees less of. The late library keeps the total.
+set near_caps {}
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set near ""
+  foreach rf {rise fall} {
+    set model [sta::find_pi_elmore [sta::get_port_pin $port] $rf min]
+    if {[llength $model] != 3} break
+    set value [expr {[lindex $model 0] * 1e15}]
+    if {$near eq "" || $value < $near} { set near $value }
+  }
+  if {[llength $model] == 3} {
+    dict set near_caps $name $near
+  } elseif {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+    error "views: no pi model of the net at input $name"
+  }
+}
+puts [format "views %s: near capacitance of %d data inputs" $corner [dict size $near_caps]]
+
 # The clock pin's insertion: OpenSTA subtracts a model's clock tree path
 # from the clock's arrival at the pin on every arc, with an ideal clock and a
 # propagated one alike, and a top's tree builder balances the pin by it. Both
@@ -174,7 +198,7 @@ proc check_arcs {port} {
 
 # One library from the frame. side is late or early.
 proc write_side {side base_lib out_lib} {
-  global derated_out plain_out period derate_late derate_early suffix insertion input_slew
+  global derated_out plain_out period derate_late derate_early suffix insertion input_slew near_caps
   set scale [expr {$side eq "late" ? $derate_late : $derate_early}]
   set in  [open $base_lib r]
   set out [open $out_lib w]
@@ -182,6 +206,7 @@ proc write_side {side base_lib out_lib} {
   set type ""
   set table ""
   set changed 0
+  set near_changed 0
   set frame_worse 0
   while {[gets $in line] >= 0} {
     if {[regexp {^(\s*)library\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> indent name]} {
@@ -192,9 +217,18 @@ proc write_side {side base_lib out_lib} {
       continue
     }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set type "" }
+    if {[regexp {^\s*bus\(} $line]} { set pin "" }
     if {[regexp {^(\s*)direction\s*:\s*input;} $line -> indent] && $pin ne "clk"} {
       puts $out $line
       puts $out "${indent}max_transition : [view_value $input_slew];"
+      continue
+    }
+    if {[regexp {^(\s*)capacitance\s*:\s*([0-9.eE+-]+);} $line -> indent total] && $side eq "early" \
+          && [dict exists $near_caps $pin]} {
+      set near [dict get $near_caps $pin]
+      if {$near > $total + 0.01} { error "views: near capacitance of $pin, $near fF, above its total of $total fF" }
+      puts $out "${indent}capacitance : [view_value $near];"
+      incr near_changed
       continue
     }
     if {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {}
@@ -243,8 +277,11 @@ proc write_side {side base_lib out_lib} {
   }
   close $in
   close $out
-  puts [format "views %s %s: %d arcs from derated timing, %d where the frame is worse" \
-          [string toupper $suffix] $side $changed $frame_worse]
+  puts [format "views %s %s: %d arcs from derated timing, %d where the frame is worse, %d near capacitances" \
+          [string toupper $suffix] $side $changed $frame_worse $near_changed]
+  if {$side eq "early" && $near_changed != [dict size $near_caps]} {
+    error "views: $near_changed of [dict size $near_caps] near capacitances written"
+  }
   if {$frame_worse} { error "views: the derated $side arcs are kinder than the frame's at $frame_worse arcs" }
 }
 
