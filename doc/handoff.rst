@@ -9,10 +9,10 @@ vpe_tile hand-off views
 1 Views
 =======
 
-Two databases are handed off, both built with the repaired ring tap and
-signed off at commit 215ee63 (``runs/ring_repair.rst``): the tile
+Two databases of release 1.2 (commit 191201a, ``runs/release_1_2.rst``)
+are handed off, both built with the repaired ring tap: the tile
 (``build/pnr``) and the late change of the bank select built on it
-(``build/eco/pnr``).
+(``build/eco/pnr``). The 1.0 GHz grade's are described in section 6.
 ``make views`` writes the tile's views to ``build/views`` and
 ``make eco-views`` those of the late change to ``build/eco/views``, with the
 same file names. Each corner's timing models come from an OpenROAD session
@@ -182,8 +182,7 @@ view-check-selftest`` runs it at SS on the frame that
 The figures below are the most optimistic and the most pessimistic
 register of any port group, model slack less flat slack, over the three
 corners (``build/view_check``, ``build/eco/view_check`` and
-``build/1ghz/view_check``, views of the databases of commit 215ee63
-written and checked by the scripts of the head).
+``build/1ghz/view_check``, views of release 1.2's databases).
 
 ============== ========== ================== ================== ================== ==================
 database       verdict    setup, most kind   setup, least kind  hold, most kind    hold, least kind
