@@ -56,6 +56,9 @@ them again, byte for byte the same, and signed both off with ``--release``
 built again from synthesis with the repaired ring tap, ``scan_en`` timed
 in the shift mode and the port stage's mending of the ECO's last hold and
 slew misses (``ring_repair.rst``); the grade was rebuilt beside them.
+Release 1.2, a clean clone of commit 191201a, built all three again, byte
+for byte the same, and signed them off with ``--release``
+(``release_1_2.rst``).
 
 2 Records
 =========
@@ -111,6 +114,10 @@ record                            decision
                                   the late change and the grade rebuilt and
                                   signed off, and the early models' input
                                   capacitance
+``release_1_2.rst``               release 1.2 from one clean clone: the repaired
+                                  tile, late change and grade, their release runs,
+                                  the databases against the runs of record, and
+                                  DRC draws
 ``low_power.rst``                 the low-power tile: placement by gate group,
                                   tree-stage fixes, the first build's sign-off,
                                   power by part and by gate group, and its tree
