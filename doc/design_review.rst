@@ -159,11 +159,11 @@ the same way. The findings are listed below.
 ==== ========================================= ======== ============================================ ==========================================
 id   failing case                              severity fix                                          covered by
 ==== ========================================= ======== ============================================ ==========================================
-G1   a parameter for the bank mapping left the high     every file that release 1.0 builds from      the grade's bench (strided rates 1.0 and
-     bench on the frozen mapping (strided rates         stays as it is; the grade's design file      1.0, ``build/signoff/grade_bench2``); the
-     0.858 and 0.150), and any edit of the              lists the bank select made from the late     850 MHz databases and views of release 1.1
-     released bank select breaks ``make eco``           change's patch                               against release 1.0's, byte for byte but
-                                                                                                     dates (``runs/release_1_1.rst``)
+G1   a parameter for the bank mapping left     high     every file that release 1.0 builds from      the grade's bench (strided rates 1.0 and
+     the bench on the frozen mapping (strided           stays as it is; the grade's design file      1.0, ``build/signoff/grade_bench2``); the
+     rates 0.858 and 0.150), and any edit of            lists the bank select made from the late     850 MHz databases and views of release 1.1
+     the released bank select breaks                    change's patch                               against release 1.0's, byte for byte but
+     ``make eco``                                                                                    dates (``runs/release_1_1.rst``)
 G2   a changed rounding or a register moved    medium   no register moves; sign-off's equivalence    ``signoff run signoff/vpe_tile_1ghz.toml
      with its bypass passes the grade's own             check on the grade's configuration with the  -D synth=build/eco_ref/vpe_tile.v
      equivalence, RTL check and bench                   late change's synthesized netlist as its     --only equiv`` on the signed-off run g4

@@ -159,7 +159,7 @@ offset x, y    VDD       VSS       run
 0.5, 0.5       0.994%    0.999%    ``build/signoff/grade_ir_0p5_0p5``
 0.75, 0.75     0.939%    1.024%    ``build/signoff/grade_ir_0p75_0p75``
 0.5, 0         0.995%    0.971%    ``build/signoff/grade_record``
-0, 0.5         see section 6       ``build/signoff/grade_ir_0_0p5``
+0, 0.5         see       section 6 ``build/signoff/grade_ir_0_0p5``
 ============== ========= ========= ==================================
 
 The worst place on both rails is a hold buffer at 121.0, 41.9 um, above the

@@ -358,7 +358,7 @@ ICGx2 register gates             324.3      308.3 - 349.0 -3.0 - +26.1   308.3 -
 ICGx2, leaves 16 within 30 um    337.1      305.9 - 355.5 -15.8 - +13.3  305.9 - 355.5
 ICGx2, leaves 12 within 25 um    337.8      325.6 - 358.2 -16.6 - +12.6  314.8 - 358.2
 ICGx2, leaves 10 within 20 um    337.9      324.4 - 359.4 -16.7 - +12.5  314.8 - 359.4
-the tile, on its own placement   339.1      329.7 - 352.1 -26.2 - 0.0   309.9 - 352.1
+the tile, on its own placement   339.1      329.7 - 352.1 -26.2 - 0.0    309.9 - 352.1
 ================================ ========== ============= ============== =============
 
 Two findings set the stage. The register gates' ICGx1 took about 40 ps to

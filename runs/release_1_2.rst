@@ -131,9 +131,44 @@ views of all three: SPEF at SS, TT and    identical but for the date line
 FF
 ========================================= ==========================================
 
-5 What stays open
+5 DRC draws
+===========
+
+Sign-off's DRC runs the deck on a draw of 89 window clips of the die's
+441 windows, and a run without ``--seed`` draws the same windows each
+time: the release runs drew those of the runs of record. Draws with
+``--seed`` ran on the checkout's databases, which are those of the
+release, each ``signoff run CONFIG --only drc --seed N -j 2`` with its
+own ``--out`` (about 31 minutes each, four to five side by side), and
+``scripts/drc_windows.py`` counted the windows drawn together with the
+run of record:
+
+=============== ====================================== ======= ============
+database        runs (checkout's ``build/signoff``)    drawn   never drawn
+=============== ====================================== ======= ============
+tile            ``record_mend2``, ``drc_mend_seed1``   260     181
+                to ``drc_mend_seed5``
+late change     ``eco_record_mend``,                   153     288
+                ``drc_mend_eco_seed1``
+grade           ``grade_record_mend2``,                231     210
+                ``drc_mend_grade_seed1`` to
+                ``drc_mend_grade_seed4``
+=============== ====================================== ======= ============
+
+Every draw passed. By the SRAM macros' cover of each window
+(``--macro-lef``), the tile's draws took 220 of the 261 windows without a
+macro, 40 of the 150 partly covered and none of the 30 covered whole, and
+the grade's 197, 34 and none. The late change's 27 added cells and 4
+spares lie in 9 windows, of which the two draws took 8; window 17,9, with
+8 added cells of the bank select, was never drawn. The windows not drawn
+were never checked by the deck; the router's own check of the whole die
+found no violation after each routing session.
+
+6 What stays open
 =================
 
-The README's open items stand. In particular, DRC rests on the draw of
-each run (89 of the die's 441 windows), and the bump offsets of
-``runs/grid_offsets.rst`` were not judged on these databases.
+The README's open items stand. In particular, DRC rests on the draws of
+section 5, and the bump offsets of ``runs/grid_offsets.rst`` were not
+judged on these databases. ``.ci/run`` passed in 878 s from a clean clone
+of e2b1c42 with an empty HOME and an environment of PATH and
+``PYTHON_EXE`` only, beside the last four DRC draws.

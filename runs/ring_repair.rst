@@ -148,20 +148,20 @@ Each configuration was signed off with ``--record`` on its rebuilt
 database, and each run ended SIGNOFF PASS with nothing pending. The figures
 are below, with the folder of each run under ``build/signoff``.
 
-================================ ================== ================== ==================
-figure                           tile               late change        grade
-================================ ================== ================== ==================
-run                              ``record_mend2``   ``eco_record_mend`` ``grade_record_mend2``
-checks passed                    28                 29                 28
-setup slack, func SS, TT, FF     +3.8, +181, +244   +4.0, +182, +244   +3.8, +132, +174
-hold slack, func SS, TT, FF      +5.0, +11.6, +6.1  +5.3, +11.7, +6.0  +6.1, +6.1, +4.5
-setup slack, shift SS            +4,511             +4,510             +4,567
-IR drop, VDD and VSS             1.066%, 0.951%     1.066%, 0.951%     1.364%, 1.201%
-power on the workload            71.45 mW           71.45 mW           84.80 mW, 1 GHz
-strided operations, DMA beats    0.858, 0.150       1.000, 1.000       1.000, 1.000
-line and branch coverage         99.7%, 99.7%       99.7%, 99.7%       99.7%, 99.7%
-mutants caught                   30/30, 20/20       30/30, 20/20       30/30, 20/20
-================================ ================== ================== ==================
+================================ ====================== ====================== ======================
+figure                           tile                   late change            grade
+================================ ====================== ====================== ======================
+run                              ``record_mend2``       ``eco_record_mend``    ``grade_record_mend2``
+checks passed                    28                     29                     28
+setup slack, func SS, TT, FF     +3.8, +181, +244       +4.0, +182, +244       +3.8, +132, +174
+hold slack, func SS, TT, FF      +5.0, +11.6, +6.1      +5.3, +11.7, +6.0      +6.1, +6.1, +4.5
+setup slack, shift SS            +4,511                 +4,510                 +4,567
+IR drop, VDD and VSS             1.066%, 0.951%         1.066%, 0.951%         1.364%, 1.201%
+power on the workload            71.45 mW               71.45 mW               84.80 mW, 1 GHz
+strided operations, DMA beats    0.858, 0.150           1.000, 1.000           1.000, 1.000
+line and branch coverage         99.7%, 99.7%           99.7%, 99.7%           99.7%, 99.7%
+mutants caught                   30/30, 20/20           30/30, 20/20           30/30, 20/20
+================================ ====================== ====================== ======================
 
 Slack is in ps. IR drop and power are estimates, since they rest on the
 macro's typical-only view.
