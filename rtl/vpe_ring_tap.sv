@@ -105,10 +105,11 @@ module vpe_ring_tap (
   assign reserved_slot = (!in_valid & in_resv & (in_hops != 3'd0)) | (own & complete & in_resv);
 
   // A reservation never keeps the tap from a free slot, so a tile can always
-  // reuse the slot of an own word that comes back complete. It marks only a
-  // word whose bit it leaves set, so the word it waits for never waits for
-  // it, and it gives the reservation up when the marked slot comes round
-  // again unserved, so a reservation lasts at most one lap.
+  // reuse the slot of an own word that comes back complete, and such an
+  // injection keeps the reservation for the next word. It marks only a word
+  // whose bit it leaves set, so the word it waits for never waits for it,
+  // and it gives the reservation up when the marked slot comes round again
+  // unserved, so a reservation lasts at most one lap.
   assign inject   = eligible & (free_slot | (pending & reserved_slot));
   assign mark     = want_reserve & other & !in_resv & !refused;
   assign lap_over = pending & (slot == resv_slot);
@@ -174,7 +175,7 @@ module vpe_ring_tap (
       pending <= 1'b0;
     end else if (mark) begin
       pending <= 1'b1;
-    end else if (pending & (reserved_slot | inject | lap_over)) begin
+    end else if (pending & (reserved_slot | lap_over | !send_waiting)) begin
       pending <= 1'b0;
     end
   end
