@@ -8,7 +8,8 @@ SIGNOFF_J  ?= 8
 
 .PHONY: all bench ci ci-bench ci-checks model reset-xcheck reset-xcheck-selftest scan-shift \
         scan-shift-selftest count-cells count-cells-selftest clock-report clock-report-selftest \
-        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check view-check-selftest own-checks signoff clean
+        check-final check-final-selftest bumps check-bumps check-bumps-selftest view-check view-check-selftest own-checks signoff clean \
+        ring-rate ring-rate-selftest
 
 all: build/pnr/6_final.gds
 
@@ -144,6 +145,22 @@ reset-xcheck-selftest:
 	patch -s -p1 -d build/checks/xbad < tests/cases/xcheck_lost_barrier_reset.patch
 	! scripts/reset_xcheck.sh build/checks/xbad build/checks/xbad/work
 
+# eight tiles on each ring: the receive rate of seven senders to one at
+# every position and case R4, and their failure with the tap of release 1.2
+# and with the tap from before the ring repair
+ring-rate:
+	scripts/ring_rate.sh
+
+ring-rate-selftest:
+	@for tap in release_1_2 before_repair; do \
+	  rm -rf build/checks/ring_$$tap && mkdir -p build/checks/ring_$$tap && \
+	  cp -r rtl build/checks/ring_$$tap/rtl && \
+	  patch -s -p1 -d build/checks/ring_$$tap < tests/cases/ring_tap_$$tap.patch && \
+	  if scripts/ring_rate.sh build/checks/ring_$$tap/rtl build/checks/ring_$$tap/run > build/checks/ring_$$tap/run.log 2>&1; \
+	  then echo "ring-rate self-test: the tap $$tap passed"; exit 1; \
+	  else grep -E "^RING8 FAIL [0-9]" build/checks/ring_$$tap/run.log || exit 1; fi; \
+	done
+
 # continuous integration: the bench with mutants beside the flow through
 # global placement, then the early sign-off of the placed database, and the
 # 1.0 GHz grade's and the low-power tile's checks alongside
@@ -157,7 +174,7 @@ ci-checks:
 	@( $(MAKE) --no-print-directory lp-ci > build/ci/lp.log 2>&1; echo $$? > build/ci/lp.rc ) &
 	$(MAKE) --no-print-directory flow_ci
 	signoff run $(CONFIG) --early build/pnr/3_gpl.odb -j 4 --out build/signoff/early
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest ring-rate ring-rate-selftest
 	@while [ ! -f build/ci/bench.rc ] || [ ! -f build/ci/grade.rc ] || [ ! -f build/ci/lp.rc ]; do sleep 5; done
 	@tail -n 40 build/ci/bench.log
 	@echo "1.0 GHz grade:"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' build/ci/grade.log || tail -n 20 build/ci/grade.log

@@ -485,16 +485,17 @@ without a reservation and with its own ``got`` bit set, so that the word it
 reserves never waits for it. The owner of a reserved word frees it as an
 empty reserved slot with ``hops`` set to 7, and every tap decrements ``hops``
 as it does for a word. The first sender with a reservation of its own that
-the slot passes takes it. An owner with a reservation of its own takes the
-slot that it frees, or gives the reservation up if an own word is on a
-second lap. A sender with a reservation still takes a free slot, so it
-always reuses the slot of an own word that comes back complete, and any
-injection ends its reservation. A sender also gives its reservation up when
-it lets an empty reserved slot pass without taking it, because one of its
-own words is on a second lap, and when the slot that it reserved comes round
-to it again, one lap after it set ``resv``, without a slot taken. The
-``resv`` that it set stays on the word, which its owner frees as an empty
-reserved slot once the word is complete. An empty reserved slot that comes
+the slot passes takes it, which ends the reservation. An owner with a
+reservation of its own takes the slot that it frees, or gives the
+reservation up if an own word is on a second lap. A sender with a
+reservation still takes every free slot, so it always reuses the slot of an
+own word that comes back complete, and it keeps the reservation for its next
+word. A sender gives its reservation up when it lets an empty reserved slot
+pass without taking it, because one of its own words is on a second lap,
+once its send buffer is empty, and when the slot that it reserved comes
+round to it again, one lap after it set ``resv``. The ``resv`` that it set
+stays on the word, which its owner frees as an empty reserved slot once the
+word is complete. An empty reserved slot that comes
 back untaken to the tile that freed it (``hops`` of 0 there) is free again.
 A reservation and an empty reserved slot therefore each last at most one lap,
 and a tile reset with a reservation pending leaves no slot reserved for good.

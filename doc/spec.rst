@@ -252,9 +252,11 @@ when a sender may inject after a refusal             only once no own word is on
 what frees an empty reserved slot                    a reserver takes it, else it is free after a lap
 which word a sender may reserve                      a busy word of another tile without a
                                                      reservation, whose own ``got`` bit it leaves set
-which slots a sender with a reservation takes        an empty reserved slot or a free slot, and any
-                                                     injection ends the reservation
-how long a reservation lasts                         until its slot comes round again, one lap
+which slots a sender with a reservation takes        an empty reserved slot, which ends the
+                                                     reservation, or a free slot, which keeps it
+how long a reservation lasts                         until it takes an empty reserved slot, its send
+                                                     buffer is empty, or its slot comes round again,
+                                                     one lap later
 what a reset tile does with its own returning words  frees complete ones, re-sends incomplete ones
 when a tap may inject after a reset                  after one lap, once its re-send map is rebuilt
 which GENERATION software writes after a reset       one that differs from the one before it

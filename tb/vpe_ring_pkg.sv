@@ -203,6 +203,7 @@ package vpe_ring_pkg;
     int           dut_second_lap;
     bit           dut_on_second_lap[int];
     bit           dut_holds_reservation;
+    bit           dut_reservation_open;
     int           dut_reservation_cycle;
     int           dut_slot_wait_from;
     int           dut_wait_from;
@@ -278,6 +279,7 @@ package vpe_ring_pkg;
       dut_first_serial          = 0;
       dut_second_lap            = 0;
       dut_holds_reservation     = 1'b0;
+      dut_reservation_open      = 1'b0;
       dut_reservation_cycle     = 0;
       dut_slot_wait_from        = -1;
       dut_wait_from             = -1;
@@ -520,8 +522,13 @@ package vpe_ring_pkg;
         tile.in_flight++;
         tile.last_injection    = now;
         tile.waited            = 0;
-        tile.holds_reservation = 1'b0;
         sent[tile.position].push_back(result.data);
+
+        // A free slot keeps the reservation while words remain, until its
+        // marked slot is back one lap later.
+        if (free_reserved || (tile.buffer_data.size() == 0) || (now - tile.reservation_cycle >= LAP)) begin
+          tile.holds_reservation = 1'b0;
+        end
         return;
       end
 
@@ -724,15 +731,17 @@ package vpe_ring_pkg;
           bench_log::fail($sformatf("%s, an empty reserved slot must leave with hops %0d", where, reserved_hops));
         end
         if (free_reserved && dut_holds_reservation) begin
-          if ((dut_second_lap == 0) && (mode_previous == TAP_NORMAL)) begin
+          if ((dut_second_lap == 0) && (mode_previous == TAP_NORMAL) && !dut_reservation_open) begin
             bench_log::fail({where, ", the DUT holds a reservation and lets an empty reserved slot pass"});
           end
           dut_holds_reservation = 1'b0;
+          dut_reservation_open  = 1'b0;
           dut_slot_wait_from    = -1;
           dut_count_from        = now;
           dut_given_up++;
         end
-        if (free && dut_holds_reservation && (dut_second_lap == 0) && (mode_previous == TAP_NORMAL)) begin
+        if (free && dut_holds_reservation && (dut_second_lap == 0) && (mode_previous == TAP_NORMAL)
+            && !dut_reservation_open) begin
           bench_log::fail({where, ", the DUT holds a reservation and lets a free slot pass"});
         end
         dut_injection_run = 0;
@@ -754,9 +763,7 @@ package vpe_ring_pkg;
       if (free_reserved && word.valid) begin
         dut_own_reserved_taken++;
       end
-      dut_holds_reservation = 1'b0;
-      dut_slot_wait_from    = -1;
-      dut_count_from        = now;
+      dut_count_from = now;
       if (expected_data.size() == 0) begin
         bench_log::fail({where, ", the DUT sends a word that no issued send explains"});
       end else begin
@@ -769,6 +776,19 @@ package vpe_ring_pkg;
         void'(expected_cycle.pop_front());
       end
       dut_wait_from = ((expected_cycle.size() != 0) && (expected_cycle[0] + BUFFER_DELAY <= now - 1)) ? now : -1;
+
+      // A free slot keeps the reservation for the next word, which ends it
+      // once the send buffer is empty. A send issued lately may not be in
+      // the buffer yet, so the reservation is then left open: either
+      // outcome passes until the DUT shows which.
+      if (free_reserved || (expected_data.size() == 0)) begin
+        dut_holds_reservation = 1'b0;
+        dut_reservation_open  = 1'b0;
+      end else if (dut_holds_reservation && (dut_wait_from < 0)) begin
+        dut_reservation_open  = 1'b1;
+      end
+      dut_slot_wait_from = dut_holds_reservation ? now : -1;
+      end_lap(now, lap_over);
       out_tag.sender   = dut;
       out_tag.serial = dut_serial;
       dut_serial++;
@@ -785,7 +805,7 @@ package vpe_ring_pkg;
       dut_reserved++;
       if (mode_previous == TAP_RESET) begin
         bench_log::fail({where, ", a tile in reset sets a reservation"});
-      end else if (dut_holds_reservation) begin
+      end else if (dut_holds_reservation && !dut_reservation_open) begin
         bench_log::fail({where, ", a second reservation before the first was used"});
       end else if (expected_data.size() == 0) begin
         if (mode_previous != TAP_EITHER) begin
@@ -799,6 +819,7 @@ package vpe_ring_pkg;
                                   where, dut_count_from - 1));
       end
       dut_holds_reservation = 1'b1;
+      dut_reservation_open  = 1'b0;
       dut_reservation_cycle = now;
       if (dut_slot_wait_from < 0) begin
         dut_slot_wait_from = now;
@@ -810,9 +831,11 @@ package vpe_ring_pkg;
     function void end_lap(int now, bit lap_over);
       if (lap_over && dut_holds_reservation) begin
         dut_holds_reservation = 1'b0;
+        dut_reservation_open  = 1'b0;
         dut_lapsed++;
         dut_count_from    = now;
-        dut_wait_from     = ((dut_second_lap == 0) && (mode_previous == TAP_NORMAL)) ? now : -1;
+        dut_wait_from     = ((dut_second_lap == 0) && (mode_previous == TAP_NORMAL) && (expected_cycle.size() != 0)
+                             && (expected_cycle[0] + BUFFER_DELAY <= now - 1)) ? now : -1;
       end
     endfunction
 
@@ -926,6 +949,7 @@ package vpe_ring_pkg;
         dut_blocked[i] = 1'b0;
       end
       dut_holds_reservation = 1'b0;
+      dut_reservation_open  = 1'b0;
       dut_slot_wait_from    = -1;
       dut_wait_from         = -1;
       dut_on_second_lap.delete();

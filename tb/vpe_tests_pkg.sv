@@ -944,8 +944,9 @@ package vpe_tests_pkg;
       // The tile sends on the column behind a streaming neighbour, first
       // alone and then with a waiting sender behind it, whose reserved slots
       // pass the tile while it waits. Each slot that the tile gains by a
-      // reservation comes back to it free every lap and is reused, so a
-      // round of 16 words needs only a few reservations.
+      // reservation comes back to it free every lap and is reused, and a
+      // reservation lasts while the tile reuses its slots, so a round of 16
+      // words needs only one or two reservations.
       config_write(R_RING_ENABLE, 32'h1);
       network_drain("column receive off");
       tick(CONFIG_WINDOW + 2);
@@ -962,7 +963,7 @@ package vpe_tests_pkg;
         end
         synchronize("column sender behind a stream", 6000);
         rings_quiet("column sender behind a stream");
-        bench_log::check(column.dut_reserved >= reserved + 4,
+        bench_log::check(column.dut_reserved >= reserved + 1,
           $sformatf("the column sender set %0d reservations behind the stream", column.dut_reserved - reserved));
       end
 
