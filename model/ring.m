@@ -27,6 +27,7 @@ const
   MARK_TAKEN    : MEND;   -- mark only a word whose bit the tap leaves set
   TAKE_FREE     : MEND;   -- a tile with a reservation still takes a free slot
   LAP_GIVE_UP   : MEND;   -- a reservation ends when its slot comes round again
+  KEEP_ON_FREE  : MEND;   -- a free slot taken keeps the reservation for the next word
 
 type
   tile_t  : 0..N-1;
@@ -167,6 +168,22 @@ begin
   return sum;
 end;
 
+-- Words that a program may wait for: all words of a free tile that was
+-- never reset, and those that another program has already written.
+function ready_for(t: tile_t): recv_t;
+var sum: recv_t;
+begin
+  sum := 0;
+  for o: tile_t do
+    if o != t & (tile[o].stopped | program(o)) then
+      sum := sum + tile[o].written;
+    elsif o != t then
+      sum := sum + words_of(o);
+    end;
+  end;
+  return sum;
+end;
+
 -- Every word written so far delivered and the ring idle. A receiver that was
 -- never reset holds every word that its sender injected.
 function finished(): boolean;
@@ -233,7 +250,7 @@ begin
 end;
 
 procedure tap(t: tile_t; var w: word_t);
-var injected, lap_over, can_send: boolean;
+var injected, lap_over, can_send, reserved: boolean;
 begin
   injected := false;
   can_send := tile[t].run & !second_lap(t);
@@ -286,6 +303,7 @@ begin
   -- injection
   if !w.valid & can_send & tile[t].injected < tile[t].written
      & ((w.resv & tile[t].pending) | (!w.resv & (TAKE_FREE | !tile[t].pending))) then
+    reserved := w.resv;
     w.valid := true;
     w.hops  := N - 1;
     for d: dist_t do
@@ -295,7 +313,9 @@ begin
     w.src   := t;
     w.idx   := tile[t].injected;
     tile[t].injected := tile[t].injected + 1;
-    give_up(t);
+    if reserved | !KEEP_ON_FREE | tile[t].injected = tile[t].written then
+      give_up(t);
+    end;
     tile[t].waited := 0;
     injected := true;
     moved := true;
@@ -352,17 +372,21 @@ end;
 
 -- A program issues SEND and RECV in an order of its choosing, but never more
 -- than BUFFER SENDs since it last held every word sent to it (interface 6.5).
--- A run whose program would break that bound is dropped.
+-- A run whose program would break that bound is dropped. A program that
+-- waits for words that another program has not yet written stops until it
+-- starts again.
 procedure choose(t: tile_t; send: boolean);
 var may_send, may_receive: boolean;
 begin
   may_send    := tile[t].written < PROGRAM_WORDS & tile[t].sends < BUFFER;
-  may_receive := tile[t].popped < due_to(t);
+  may_receive := tile[t].popped < ready_for(t);
   if send then
     assume may_send;
     tile[t].step := SEND;
   elsif may_receive then
     tile[t].step := RECV;
+  elsif tile[t].popped < due_to(t) then
+    tile[t].step := IDLE;
   else
     assume !may_send;
     tile[t].step := DONE;
@@ -373,27 +397,28 @@ end;
 -- One cycle
 -- ============================================================================
 
--- Two bits a tile: pop and write for a free tile, SEND as the next step and
--- start for a program. A program starts at the latest once it holds a word.
+-- One bit a tile in pop and in write: a pop and the write of its words for a
+-- free tile, SEND as the next step and a start for a program. A program
+-- starts at the latest once it holds a word.
 -- A step of a program completes when the FIFO held a word or the send buffer
 -- had room at the start of the cycle. reset: 0 none, 1 enter, 2 leave
-ruleset act: 0..(1 << (2 * N)) - 1; rst: 0..2 do
+ruleset pop: 0..(1 << N) - 1; write: 0..(1 << N) - 1; rst: 0..2 do
   rule "cycle"
     (rst = 0
      | (rst = 1 & RESETS > 0 & tile[RESET_TILE].run & !tile[RESET_TILE].was_reset)
      | (rst = 2 & !tile[RESET_TILE].run))
     & (forall t: tile_t do
        ((PROGRAMS >> t) % 2 = 1
-        & ((act >> (2 * t + 1)) % 2 = 0 | tile[t].step = IDLE)
-        & ((act >> (2 * t + 1)) % 2 = 1 | tile[t].step != IDLE | tile[t].used = 0)
-        & ((act >> (2 * t)) % 2 = 0
-           | (act >> (2 * t + 1)) % 2 = 1
+        & ((write >> t) % 2 = 0 | tile[t].step = IDLE)
+        & ((write >> t) % 2 = 1 | tile[t].step != IDLE | tile[t].used = 0)
+        & ((pop >> t) % 2 = 0
+           | (write >> t) % 2 = 1
            | (tile[t].step = RECV & tile[t].used > 0)
            | (tile[t].step = SEND & tile[t].written - tile[t].injected < BUFFER)))
        | ((PROGRAMS >> t) % 2 = 0
-        & ((act >> (2 * t)) % 2 = 0 | tile[t].used > 0)
-        & ((act >> (2 * t)) % 2 = 1 | tile[t].age < POP_WITHIN)
-        & ((act >> (2 * t + 1)) % 2 = 0 | (!tile[t].stopped & tile[t].written < WORDS)))
+        & ((pop >> t) % 2 = 0 | tile[t].used > 0)
+        & ((pop >> t) % 2 = 1 | tile[t].age < POP_WITHIN)
+        & ((write >> t) % 2 = 0 | (!tile[t].stopped & tile[t].written < WORDS)))
      endforall)
   ==>
   var next_ring: array [pos_t] of word_t;
@@ -403,7 +428,7 @@ ruleset act: 0..(1 << (2 * N)) - 1; rst: 0..2 do
     moved := false;
     for t: tile_t do
       stepped[t] := (PROGRAMS >> t) % 2 = 1
-        & ((act >> (2 * t + 1)) % 2 = 1
+        & ((write >> t) % 2 = 1
            | (tile[t].step = RECV & tile[t].used > 0)
            | (tile[t].step = SEND & tile[t].written - tile[t].injected < BUFFER));
     end;
@@ -427,13 +452,13 @@ ruleset act: 0..(1 << (2 * N)) - 1; rst: 0..2 do
     -- free tiles at the end of the cycle
     for t: tile_t do
       if (PROGRAMS >> t) % 2 = 0 then
-        if (act >> (2 * t)) % 2 = 1 then
+        if (pop >> t) % 2 = 1 then
           pop_fifo(t);
           tile[t].age := 0;
         elsif tile[t].used > 0 then
           tile[t].age := tile[t].age + 1;
         end;
-        if (act >> (2 * t + 1)) % 2 = 1 then
+        if (write >> t) % 2 = 1 then
           tile[t].written := WORDS;
         end;
       end;
@@ -457,7 +482,7 @@ ruleset act: 0..(1 << (2 * N)) - 1; rst: 0..2 do
         tile[t].sends := 0;
       end;
       if stepped[t] then
-        choose(t, (act >> (2 * t)) % 2 = 1);
+        choose(t, (pop >> t) % 2 = 1);
       end;
     end;
 
@@ -553,4 +578,7 @@ invariant "a reservation is pending only while a word waits"
 invariant "every program finishes"
   !finished() | tile[RESET_TILE].was_reset
   | (exists t: tile_t do !program(t) & tile[t].written < WORDS endexists)
-  | (forall t: tile_t do tile[t].step = DONE | tile[t].step = SEND endforall);
+  | (forall t: tile_t do
+       tile[t].step = DONE | tile[t].step = SEND
+       | (tile[t].step = IDLE & tile[t].popped >= ready_for(t))
+     endforall);

@@ -27,6 +27,7 @@ const
   MARK_TAKEN    : MEND;   -- mark only a word whose bit the tap leaves set
   TAKE_FREE     : MEND;   -- a tap with a reservation still takes a free slot
   LAP_GIVE_UP   : MEND;   -- a reservation ends when its slot comes round again
+  KEEP_ON_FREE  : MEND;   -- a free slot taken keeps the reservation for the next word
 
 type
   pos_t   : 0..LAP-1;
@@ -224,7 +225,7 @@ procedure tap(var w: word_t; pop: boolean);
 var d: dist_t;
     own, other, mine, open, room, capture, skip, refuse: boolean;
     complete_own, free_slot, reserved_slot, eligible, inject, mark: boolean;
-    lap_over: boolean;
+    lap_over, waiting: boolean;
 begin
   -- receive FIFO pop in X frees its entry for a capture in the same cycle
   room := used < DEPTH | pop;
@@ -290,6 +291,7 @@ begin
                    | (!w.valid & w.resv & w.hops = 0);
   reserved_slot := (!w.valid & w.resv & w.hops != 0)
                    | (complete_own & w.resv);
+  waiting  := held > 0;
   eligible := run & settled & held > 0
               & !exists p: pos_t do p != count & resend[p] endexists;
   inject := eligible & ((free_slot & (TAKE_FREE | !pending)) | (reserved_slot & pending));
@@ -353,7 +355,7 @@ begin
   if mark then
     pending := true;
     resv_slot := count;
-  elsif pending & (reserved_slot | inject | lap_over) then
+  elsif pending & (reserved_slot | lap_over | !waiting | (inject & !KEEP_ON_FREE)) then
     pending := false;
     undefine resv_slot;
   end;

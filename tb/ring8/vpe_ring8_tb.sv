@@ -255,6 +255,10 @@ module vpe_ring8_tb;
   int           start_cycle;
   int           window_captures;
   int           window_refusals;
+  bit           measuring;
+  int           window_marks;
+  int           window_reserved_empty;
+  int           window_free;
 
   function automatic ring_word_t tap_word(int t);
     return column ? col_in[t] : row_in[t];
@@ -324,10 +328,31 @@ module vpe_ring8_tb;
     delivered[t][sender]++;
   endfunction
 
+  // slot census over every tap in the window
+  function automatic void census(int t);
+    ring_word_t word;
+    int         tap_cycle;
+    word      = tap_previous[t];
+    tap_cycle = cycle - 1 - start_cycle;
+    if (!measuring || (tap_cycle < WINDOW_FIRST) || (tap_cycle > WINDOW_LAST)) begin
+      return;
+    end
+    if (!word.valid && word.resv) begin
+      window_reserved_empty++;
+    end else if (!word.valid) begin
+      window_free++;
+    end else if (!word.resv && outgoing_word(t).resv) begin
+      window_marks++;
+    end
+  endfunction
+
   function automatic void monitor();
     for (int t = 0; t < TILES; t++) begin
-      if (watched[t] && (cycle > 1)) begin
-        watch(t);
+      if (cycle > 1) begin
+        census(t);
+        if (watched[t]) begin
+          watch(t);
+        end
       end
       tap_previous[t] = tap_word(t);
     end
@@ -519,6 +544,7 @@ module vpe_ring8_tb;
       end
     end
     start_cycle = cycle + 1;
+    measuring   = 1'b1;
     while (!links_idle() || (words_due() != 0)) begin
       if (cycle - start_cycle >= timeout) begin
         fail($sformatf("timeout: %0d of %0d words captured after %0d cycles", captures[receiver],
@@ -541,6 +567,9 @@ module vpe_ring8_tb;
     $display("RING8 %s position %0d captures %0d refusals %0d (%0d in the window) last capture %0d",
              ring_name, position, captures[receiver], refusals[receiver], window_refusals,
              last_capture[receiver] - start_cycle);
+    $display("RING8 %s position %0d window of %0d tap cycles: %0d free, %0d empty reserved, %0d reservations",
+             ring_name, position, TILES * (WINDOW_LAST - WINDOW_FIRST + 1), window_free,
+             window_reserved_empty, window_marks);
     verdict = (failures == 0) ? "PASS" : "FAIL";
     $display("RING8 %s position %0d rate %0.3f (%0d of %0d) %s", ring_name, position, rate,
              window_captures, WINDOW_LAST - WINDOW_FIRST + 1, verdict);
@@ -642,12 +671,16 @@ module vpe_ring8_tb;
     send_op    = column ? MEM_SENDC : MEM_SENDR;
     receive_op = column ? MEM_RECVC : MEM_RECVR;
 
-    cycle           = 0;
-    failures        = 0;
-    start_cycle     = 0;
-    window_captures = 0;
-    window_refusals = 0;
-    rst_n           = 1'b0;
+    cycle                 = 0;
+    failures              = 0;
+    start_cycle           = 0;
+    window_captures       = 0;
+    window_refusals       = 0;
+    measuring             = 1'b0;
+    window_marks          = 0;
+    window_reserved_empty = 0;
+    window_free           = 0;
+    rst_n                 = 1'b0;
     for (int t = 0; t < TILES; t++) begin
       watched[t]      = 1'b0;
       tap_previous[t] = '0;

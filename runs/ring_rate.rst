@@ -1,0 +1,76 @@
+=========================================================
+Ring rate of seven senders to one: the kept reservation
+=========================================================
+
+.. ===========================================================================
+.. ring_rate.rst : all-to-one ring rate, tap rule and rebuilt layouts
+.. ===========================================================================
+
+1 Cause
+=======
+
+With seven tiles sending to one on a ring of eight tiles of the RTL, the
+receiver captured 0.745 to 0.778 words a cycle with the tap of release 1.2,
+against 0.770 to 0.837 before the ring repair and the 0.821 that the README
+stated. The repair had made any injection end a reservation. A sender that
+held a reservation and reused its own returning slot, which is free, ended
+the reservation at once, but the ``resv`` that it had set stayed on the
+marked word. Its owner freed that word as an empty reserved slot, which then
+passed tap after tap empty until a tile that still held a reservation took
+it, or expired after a lap. The sender reserved again after eight more
+waiting cycles. The census of the eight-tile bench (section 3) counts, in
+the measured window of 600 cycles at the eight taps, 244 to 258
+reservations with the tap of release 1.2, against 112 to 131 before the
+repair, and 1,082 to 1,223 of the 4,800 tap cycles (22.5 to 25.5%) carried
+an empty reserved slot.
+
+2 Fix
+=====
+
+A sender that takes a free slot with a reservation now keeps the
+reservation for its next word (``rtl/vpe_ring_tap.sv``). The reservation
+ends when the sender takes an empty reserved slot, when it lets one pass
+for a word on a second lap, one cycle after its send buffer is empty, and
+when the marked slot comes round again one lap later. The other rules of
+the repair stay: a sender marks only a word whose own ``got`` bit it leaves
+set, and it takes every free slot while it holds a reservation. A mark is
+then mostly taken by the sender that placed it, or by another sender that
+holds a reservation, instead of running empty to its expiry. Interface 6.4 and
+specification 5.3 give the rules.
+
+3 Rates
+=======
+
+``make ring-rate`` builds eight tiles of the RTL on one row and one column
+ring (``tb/ring8``) and runs the all-to-one case at every receiver position
+and case R4 with the tile under test at every position. Its self-test runs
+the same bench with the tap of release 1.2 and with the tap from before the
+repair, and each run fails. The table gives the rates, which are the same
+on both rings.
+
+============== ===== ===== ===== ===== ===== ===== ===== ===== ================
+tap            0     1     2     3     4     5     6     7     case R4
+============== ===== ===== ===== ===== ===== ===== ===== ===== ================
+67d52c5        0.832 0.770 0.770 0.828 0.837 0.833 0.827 0.830 stops
+191201a (1.2)  0.778 0.762 0.770 0.767 0.770 0.758 0.745 0.770 145 to 165 cycles
+d0c00d0        0.962 0.960 0.950 0.900 0.932 0.990 1.000 0.963 144 to 165 cycles
+============== ===== ===== ===== ===== ===== ===== ===== ===== ================
+
+The bench fails below 0.900, the rate at the worst position. No run refused
+a word at the receiver in the measured window, and every word of every
+sender arrived in order with its data.
+
+The census below gives, for each tap, the least and the most over the eight
+receiver positions of the row ring.
+
+============== ================== ===================== ==============
+tap            free slot cycles   empty reserved cycles reservations
+============== ================== ===================== ==============
+67d52c5        396 to 516         366 to 596            112 to 131
+191201a (1.2)  0                  1,082 to 1,223        244 to 258
+d0c00d0        0                  0 to 463              0 to 193
+============== ================== ===================== ==============
+
+With the kept reservation the senders still reserve where an upstream
+sender keeps them from free slots (193 at position 3, where the rate is
+lowest), and empty reserved slots fill at most 9.6% of the tap cycles.
