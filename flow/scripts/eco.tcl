@@ -392,7 +392,30 @@ dict for {name pins} $signatures_after {
 utl::report "eco: $rerouted nets to route again"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that keeps its old wire beside the changed cells. That net loses its wire
+# and gets a new guide, and the route runs again, at most three times.
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$pins eq "" || [incr attempt] > 3} { error $message }
+  global_route -start_incremental
+  foreach {- pin_name} $pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name for $pin_name" }
+    set net [[$inst findITerm $term_name] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    utl::report "eco: $pin_name had no access point, net [$net getName] routed again"
+  }
+  global_route -end_incremental
+}
 check_antennas -report_file $report_dir/antenna_eco.txt
 
 save_design $eco_output
