@@ -52,10 +52,25 @@ foreach bterm [$block getBTerms] {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set name [$bterm getName]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [lmap pin [lsort $bare] {string map {\\ {}} $pin}]] \
+  set loads [get_pins [lmap pin [lsort $bare] {string map {\\ {}} $pin}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
     -location [list [expr {$x + 2.0}] $y] -buffer_name port_buffer
   utl::report "eco_ports: $name meets [llength $bare] pins directly, buffered"
   incr buffered
+
+  # The hold list was taken before this buffer sped up the chain head's
+  # wire, so a scan input also gets two BUFx2 at its flop, about 18 ps at
+  # FF and 30 ps at SS, which its input budget leaves room for.
+  if {[llength [lsearch -all -inline -not -glob $bare */SI]] == 0} {
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+      for {set index 0} {$index < 2} {incr index} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+          -location [list [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]] -buffer_name hold_ports
+      }
+    }
+    utl::report "eco_ports: $name drives scan inputs, 2 hold buffers at each"
+  }
 }
 utl::report "eco_ports: $buffered input ports buffered"
 

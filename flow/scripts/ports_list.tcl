@@ -34,7 +34,13 @@ with_output_to_variable slew_text { report_check_types -max_slew -violators }
 set slew_nets {}
 foreach line [split $slew_text "\n"] {
   if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    dict set slew_nets [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName] 1
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      set net [[[ord::get_db_block] findBTerm $pin_name] getNet]
+    }
+    dict set slew_nets [$net getName] 1
   }
 }
 foreach net [dict keys $slew_nets] { lappend lines "slew $net" }
