@@ -30,15 +30,17 @@ previous: $(BUILD)/ring_previous
 	@grep -q "Assertion failed.*no progress" $(BUILD)/ring_previous.log
 
 # Four taps with two programs whose receives wait behind their sends, each
-# keeping the bound, so that each can reserve a word that the other refuses.
-# It runs outside the five-minute limit.
+# keeping the bound, so that each can reserve a word that the other refuses,
+# and a word for each free tile. It runs outside the five-minute limit and
+# takes more than 6 GB.
 two-programs: $(BUILD)/ring_two
-	timeout 5400 $< > $(BUILD)/ring_two.log 2>&1 || true
+	timeout 10800 $< > $(BUILD)/ring_two.log 2>&1 || true
 	@grep -E "states, |No error found|error\(s\) found" $(BUILD)/ring_two.log
 	@grep -q "No error found" $(BUILD)/ring_two.log
 
 $(BUILD)/ring_two.m: ring.m | $(BUILD)
 	sed -e 's/^\(  N  *: \)3;/\14;/' -e 's/^\(  LAP  *: \)6;/\18;/' -e 's/^\(  PROGRAMS  *: \)2;/\110;/' \
+	    -e 's/^\(  WORDS  *: \)2;/\11;/' \
 	    -e 's/^\(  RESETS  *: \)1;/\10;/' -e 's/^\(  STALL_LIMIT  *: \)18;/\124;/' $< > $@
 
 # One thread, so that the search and its trace are the same on every run.

@@ -74,3 +74,48 @@ d0c00d0        0                  0 to 463              0 to 193
 With the kept reservation the senders still reserve where an upstream
 sender keeps them from free slots (193 at position 3, where the rate is
 lowest), and empty reserved slots fill at most 9.6% of the tap cycles.
+
+4 Protocol models
+=================
+
+The ring and tap models take the kept reservation as ``KEEP_ON_FREE``.
+Both end "No error found", and the rule that interface 6.4 replaced still
+fails with counterexample R4. The table gives the runs on a shared machine,
+on four threads but for ``previous``, which runs on one.
+
+=================================== ============ ======== =====================
+run                                 states       time     result
+=================================== ============ ======== =====================
+``ring.m``                          6,185,136    107 s    no error
+``tap.m``                           7,021,894    167 s    no error
+``make -C model previous``          679,459      39 s     no progress (R4)
+=================================== ============ ======== =====================
+
+Every rule of the repair was removed once more on the present ``ring.m``,
+and no single removal, nor any pair of the three earlier rules, fails
+(protocol models, section 5.7). The models check deadlock, order and loss,
+not the rate, so they cannot tell the tap of release 1.2 from the present
+one. Without ``KEEP_ON_FREE`` the model is that of release 1.2 and gives
+its 6,196,758 states.
+
+5 Testbench
+===========
+
+The tile bench's neighbours keep a reservation across a free slot, and its
+tap check follows the DUT's reservation through free-slot injections. The
+check knows the DUT's send buffer only from the sends that it saw issue, so
+after a free-slot injection whose next word may not yet be in the buffer it
+leaves the reservation open until the DUT shows whether it still holds it.
+Built against the tap of release 1.2, the bench fails the flow and gather
+runs on "the DUT holds a reservation and lets an empty reserved slot pass".
+The flow run's count of column reservations behind a stream now asks for
+one a round instead of four, since a reservation lasts while the tile
+reuses its slots.
+
+``make ci-bench`` (lock, design, bench, coverage and mutants, ``-j 3``)
+passed on the kept reservation: lines 99.7%, branches 99.66%, mutants 30 of
+30 and 20 of 20. The flow, reset and bound runs were also run at all 64
+positions of the tile on the two rings. They fail only where the tile is at
+position 0 or 7 of a ring, as before (verification plan, section 6), and the
+bound run now also fails at position 0 on its check that a reservation fell
+due on a refused word, after every word has arrived.
