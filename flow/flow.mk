@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_STAGE = FLOW_THREADS=$(FLOW_THREADS) PNR_DIR=$(PNR_DIR) SYNTH_DIR=$(SYNTH_DIR) VPE_GRADE=$(VPE_GRADE) \
                  FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_ECO_SETTINGS=$(FLOW_ECO_SETTINGS) openroad -no_init -no_splash -exit
 
-FLOW_SETTINGS ?=
+FLOW_SETTINGS ?= flow/settings.tcl
 # Settings read by the routed ECO alone, so that a change to them starts the
 # build again at the ECO stage.
 FLOW_ECO_SETTINGS ?=
