@@ -9,10 +9,11 @@ vpe_tile hand-off views
 1 Views
 =======
 
-Two databases of release 1.2 (commit 191201a, ``runs/release_1_2.rst``)
-are handed off, both built with the repaired ring tap: the tile
-(``build/pnr``) and the late change of the bank select built on it
-(``build/eco/pnr``). The 1.0 GHz grade's are described in section 6.
+Two databases are handed off, both built with the ring tap of interface
+6.4: the tile (``build/pnr``) and the late change of the bank select built
+on it (``build/eco/pnr``). The head builds them with the kept reservation
+of interface 6.4 (``runs/ring_rate.rst``). Release 1.2's (commit 191201a,
+``runs/release_1_2.rst``) are built from a checkout of that commit. The 1.0 GHz grade's are described in section 6.
 ``make views`` writes the tile's views to ``build/views`` and
 ``make eco-views`` those of the late change to ``build/eco/views``, with the
 same file names. Each corner's timing models come from an OpenROAD session
@@ -234,8 +235,8 @@ constraints (period 1,000 ps, the grade's edge budgets). Its models are
 read back against flat timing at the grade's period by ``make
 grade-own-checks`` (view check with ``VIEW_PERIOD=1000.0``).
 
-The grade is signed off on its database rebuilt with the repaired ring tap
-(``runs/ring_repair.rst``), and its views pass the read-back (section 4).
+The grade is signed off on its database rebuilt with the kept reservation
+(``runs/ring_rate.rst``), and its views pass the read-back (section 4).
 The views are read as section 2 says for the tile's, at the grade's
 period, with the grade's data input edges within the models'
 ``max_transition``. The grade's clock insertion is 388.1 ps at SS against

@@ -119,3 +119,41 @@ positions of the tile on the two rings. They fail only where the tile is at
 position 0 or 7 of a ring, as before (verification plan, section 6), and the
 bound run now also fails at position 0 on its check that a reservation fell
 due on a refused word, after every word has arrived.
+
+6 Layouts
+=========
+
+The RTL changed, so the tile and the grade were built again from synthesis
+(``make``, ``make grade``) and the late change from the new tile (``make
+eco``). Five faults were met on the way.
+
+1. The tile's first ECO round stopped in the router with ``[ERROR DRT-1231]
+   Pin u_col_ring.u_send.entry\[3\]\[20\]$_DFFE_PP_/SI does not have access
+   point``, on a scan net that kept its old wire. The round now routes such
+   a pin's net again and runs the router once more, at most three times
+   (``flow/scripts/eco.tcl``). The router then read every guide again and
+   ended the round after 22.5 minutes with 27 violations, which the second
+   round cleared.
+2. The FF session ahead of the port stage stopped on an output port in its
+   slew list, ``col_wrap_out_data[78]``, whose BUFx4 output buffer stands
+   162 um from its pin. It now takes a port by its net
+   (``flow/scripts/ports_list.tcl``), and the port stage sized the buffer
+   to BUFx16f.
+3. The grade's first sign-off failed ``slack`` on ``scan_in[4]`` to
+   ``u_memory.u_net.u_request_input.entry[58]$_DFFE_PP_/SI``: -9.8 ps at
+   SS, -4.8 at TT and -1.6 at FF, in both modes. The port stage had put the
+   buffer back at the head of chain 4 after the hold list was taken, which
+   sped its wire up. A scan input that the port stage buffers now also gets
+   two BUFx2 at its flop (``flow/scripts/eco_ports.tcl``). The tile's port
+   stage buffers ``scan_in[6]`` the same way.
+4. The two port stages, run side by side, took the machine's memory, and
+   the kernel stopped the grade's at 27 GB. It ran again alone.
+5. The tile's synthesis gave 72,026 cells (9,025 um2) against release 1.2's
+   71,421, and the floorplan's rounding then took 764 rows instead of 756.
+   The die grew to 210.60 um, and sign-off failed ``goals`` (44,352 um2
+   against at most 44,200) and ``electrical`` (324.8 ps at
+   ``u_memory.u_store.u_bank4.data_q[78]$_DFF_P_/D`` against 320, and
+   23.28 fF on ``_074714_/Y`` against 23.04). The tile now keeps release
+   1.0's 756 rows whatever its cell area, as the grade and the low-power
+   tile do (``flow/settings.tcl``), and was built again from the
+   floorplan. The electrical misses of the larger die were not traced.

@@ -31,18 +31,18 @@ vpe_tile_1ghz,bench_ring_words_per_cycle,1
 vpe_tile_1ghz,bench_row_hop_cycles,1
 vpe_tile_1ghz,bench_stride_dma_beats_per_cycle,1
 vpe_tile_1ghz,bench_stride_mem_per_cycle,1
-vpe_tile_1ghz,cell_area_um2,10526.5
+vpe_tile_1ghz,cell_area_um2,10577.4
 vpe_tile_1ghz,core_area_um2,41665
 vpe_tile_1ghz,die_area_um2,43447.2
 vpe_tile_1ghz,excepted_endpoints,0
 vpe_tile_1ghz,exceptions,1
-vpe_tile_1ghz,hold_slack_ns,0.00447
+vpe_tile_1ghz,hold_slack_ns,0.006883
 vpe_tile_1ghz,period_ns,1
-vpe_tile_1ghz,power_mw,84.7953
-vpe_tile_1ghz,setup_slack_ns,0.003763
-vpe_tile_1ghz,synth_cells,71641
+vpe_tile_1ghz,power_mw,84.7155
+vpe_tile_1ghz,setup_slack_ns,0.000982
+vpe_tile_1ghz,synth_cells,71764
 vpe_tile_1ghz,timed_endpoints,61652
-vpe_tile_1ghz,wire_length_um,833684
+vpe_tile_1ghz,wire_length_um,836922
 vpe_tile_eco,bench_col_hop_cycles,1
 vpe_tile_eco,bench_dma_bytes_per_cycle,16
 vpe_tile_eco,bench_load_to_use_cycles,4
