@@ -9,18 +9,18 @@ vpe_tile,bench_ring_words_per_cycle,1
 vpe_tile,bench_row_hop_cycles,1
 vpe_tile,bench_stride_dma_beats_per_cycle,0.15
 vpe_tile,bench_stride_mem_per_cycle,0.858
-vpe_tile,cell_area_um2,10450.3
+vpe_tile,cell_area_um2,10447
 vpe_tile,core_area_um2,41665
 vpe_tile,die_area_um2,43447.2
 vpe_tile,excepted_endpoints,0
 vpe_tile,exceptions,1
-vpe_tile,hold_slack_ns,0.005042
+vpe_tile,hold_slack_ns,0.007184
 vpe_tile,period_ns,1.176
-vpe_tile,power_mw,71.4541
-vpe_tile,setup_slack_ns,0.003763
-vpe_tile,synth_cells,71421
+vpe_tile,power_mw,71.3634
+vpe_tile,setup_slack_ns,0.01
+vpe_tile,synth_cells,72026
 vpe_tile,timed_endpoints,61652
-vpe_tile,wire_length_um,830979
+vpe_tile,wire_length_um,838791
 vpe_tile_1ghz,bench_col_hop_cycles,1
 vpe_tile_1ghz,bench_dma_bytes_per_cycle,16
 vpe_tile_1ghz,bench_load_to_use_cycles,4
