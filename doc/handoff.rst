@@ -183,24 +183,24 @@ view-check-selftest`` runs it at SS on the frame that
 The figures below are the most optimistic and the most pessimistic
 register of any port group, model slack less flat slack, over the three
 corners (``build/view_check``, ``build/eco/view_check`` and
-``build/1ghz/view_check``, views of release 1.2's databases).
+``build/1ghz/view_check``, views of the head's databases).
 
 ============== ========== ================== ================== ================== ==================
 database       verdict    setup, most kind   setup, least kind  hold, most kind    hold, least kind
 ============== ========== ================== ================== ================== ==================
-tile           pass       +5.4 ps (FF,       -466.1 ps (SS,     +6.3 ps (FF,       -48.3 ps (SS,
+tile           pass       +9.0 ps (FF,       -438.0 ps (SS,     +6.0 ps (FF,       -96.3 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``ret_out``)       ``col_in``)
+late change    pass       +9.0 ps (FF,       -438.0 ps (SS,     +6.0 ps (FF,       -96.3 ps (SS,
+                          ``col_wrap_out``)  ``col_in``)        ``ret_out``)       ``col_in``)
+grade          pass       +8.2 ps (FF,       -347.7 ps (SS,     +6.7 ps (FF,       -95.3 ps (SS,
                           ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``col_in``)
-late change    pass       +5.4 ps (FF,       -466.2 ps (SS,     +6.3 ps (FF,       -48.3 ps (SS,
-                          ``col_wrap_out``)  ``col_in``)        ``col_out``)       ``col_in``)
-grade          pass       +7.9 ps (FF,       -366.5 ps (SS,     +6.1 ps (FF,       -50.1 ps (SS,
-                          ``col_wrap_out``)  ``row_in``)        ``col_out``)       ``col_in``)
 ============== ========== ================== ================== ================== ==================
 
-Where the models are kinder, by up to 7.9 ps on output groups, the output
+Where the models are kinder, by up to 9.0 ps on output groups, the output
 tables' load and edge terms stand in for the real wire to the pin. On
 input setup the models are 5 to 23 ps harsher on every input group, from
 the input edge budget against the sharper edge of the wrapper's driver,
-and on input hold 2 to 50 ps, from the near capacitance (section 2.1).
+and on input hold up to 96 ps, from the near capacitance (section 2.1).
 The few hundred picoseconds on some ``row_in``, ``col_in`` and ``net_in``
 registers come from the wrapper, not the models: it ties the other bits of
 each bus low, and flat timing blocks the paths that pass a gate with a
@@ -239,6 +239,6 @@ The grade is signed off on its database rebuilt with the kept reservation
 (``runs/ring_rate.rst``), and its views pass the read-back (section 4).
 The views are read as section 2 says for the tile's, at the grade's
 period, with the grade's data input edges within the models'
-``max_transition``. The grade's clock insertion is 388.1 ps at SS against
-the tile's 402.1 ps, so a top that mixes the grades in one cluster
+``max_transition``. The grade's clock insertion is 395.9 ps at SS against
+the tile's 390.5 ps, so a top that mixes the grades in one cluster
 balances its tree to each tile's own models.

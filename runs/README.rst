@@ -36,6 +36,8 @@ run   commit   stage reached     WNS ps   TNS ps   hold ps  overflow   DRC   are
 10    7ba255e  late change on 9  +5.3     0.0      +1.4     0          0     21,656      74,692
 11    215ee63  sign-off, 2 ECOs  +3.8     0.0      +5.0     0          0     21,686      75,151
 12    215ee63  late change on 11 +4.0     0.0      +5.3     0          0     21,690      75,178
+13    ae3c2de  sign-off, 2 ECOs  +10.0    0.0      +7.2     0          0     21,683      75,384
+14    ae3c2de  late change on 13 +7.0     0.0      +7.2     0          0     21,687      75,416
 ===== ======== ================= ======== ======== ======== ========== ===== =========== ========
 
 Run 1 had a register file of 16 entries, the later runs 12. Run 2 repeated
@@ -58,7 +60,10 @@ in the shift mode and the port stage's mending of the ECO's last hold and
 slew misses (``ring_repair.rst``); the grade was rebuilt beside them.
 Release 1.2, a clean clone of commit 191201a, built all three again, byte
 for byte the same, and signed them off with ``--release``
-(``release_1_2.rst``).
+(``release_1_2.rst``). Runs 13 and 14 are the tile and its late change built
+again with the kept reservation of interface 6.4, the tile from synthesis
+with its outline held at 756 rows, and the grade beside them
+(``ring_rate.rst``).
 
 2 Records
 =========
@@ -118,6 +123,10 @@ record                            decision
                                   tile, late change and grade, their release runs,
                                   the databases against the runs of record, and
                                   DRC draws
+``ring_rate.rst``                 the all-to-one ring rate, the reservation kept
+                                  across free slots, the eight-tile bench, the
+                                  tile, late change and grade rebuilt and signed
+                                  off, and the faults that the rebuild met
 ``low_power.rst``                 the low-power tile: placement by gate group,
                                   tree-stage fixes, the first build's sign-off,
                                   power by part and by gate group, and its tree

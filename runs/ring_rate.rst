@@ -157,3 +157,54 @@ eco``). Five faults were met on the way.
    1.0's 756 rows whatever its cell area, as the grade and the low-power
    tile do (``flow/settings.tcl``), and was built again from the
    floorplan. The electrical misses of the larger die were not traced.
+
+7 Sign-off
+==========
+
+Each configuration was signed off with ``--record`` on its rebuilt
+database, and each run ended SIGNOFF PASS with nothing pending. The table
+gives the figures beside those of release 1.2's runs of record, with the
+folder of each run under ``build/signoff``.
+
+============================ ================= ================== =================== =====================
+figure                       tile, 1.2         tile               late change         grade
+============================ ================= ================== =================== =====================
+run                          ``record_mend2``  ``record_keep``    ``eco_record_keep`` ``grade_record_keep``
+checks passed                28                28                 29                  28
+setup slack, func SS, TT, FF +3.8, +181, +244  +10.0, +179, +238  +7.0, +179, +238    +1.0, +149, +197
+hold slack, func SS, TT, FF  +5.0, +11.6, +6.1 +15.3, +13.0, +7.2 +12.3, +12.8, +7.2  +12.4, +10.1, +6.9
+setup slack, shift SS        +4,511            +4,610             +4,607              +4,465
+IR drop, VDD and VSS         1.066%, 0.951%    1.052%, 0.844%     1.052%, 0.844%      1.037%, 1.161%
+power on the workload        71.45 mW          71.36 mW           71.35 mW            84.72 mW, 1 GHz
+placed cells                 75,151            75,384             75,416              76,630
+hold buffers (on scan paths) 1,909 (28)        1,856 (29)         1,856 (29)          2,346 (28)
+register skew SS, TT, FF     29.1, 32.7, 34.7  32.3, 31.0, 33.9   32.3, 31.0, 33.9    46.0, 36.7, 35.3
+clock insertion at SS        402.1 ps          390.5 ps           390.5 ps            395.9 ps
+============================ ================= ================== =================== =====================
+
+Slack is in ps. IR drop and power are estimates, since they rest on the
+macro's typical-only view. The placed cells, hold buffers and clock
+figures come from the own checks (``make own-checks``, ``make
+eco-checks``, ``make grade-own-checks``), which passed on all three, the
+tile's and the grade's self-tests failing on their bad inputs, and the
+views of all three passed the read-back at SS, TT and FF with no finding.
+The grade's views are at most 8.2 ps kinder than flat on setup and 6.7 ps
+on hold, the tile's 9.0 and 6.0 ps.
+
+The late change on the new tile adds 33 cells, wires in no spare and
+removes one gate, ``_121326_`` (AND5x1), whose loads moved to copies of its
+inputs' logic. Its configuration names that gate under ``[frozen]
+except``, with the reason.
+
+8 Not run
+=========
+
+* No clean clone built the head's databases, and ``--release`` was not run
+  on them.
+* Only the runs of record drew DRC windows on the head's databases, and
+  the bump offsets and the input buffers' distances from their pins were
+  not judged again.
+* The protocol model of two programs on four taps was stopped for memory
+  before it ended, at 76,820,000 states without an error after 3,265 s on
+  four threads.
+* The low-power tile was not built with the new tap.

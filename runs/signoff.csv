@@ -53,18 +53,18 @@ vpe_tile_eco,bench_ring_words_per_cycle,1
 vpe_tile_eco,bench_row_hop_cycles,1
 vpe_tile_eco,bench_stride_dma_beats_per_cycle,1
 vpe_tile_eco,bench_stride_mem_per_cycle,1
-vpe_tile_eco,cell_area_um2,10453.6
+vpe_tile_eco,cell_area_um2,10451.2
 vpe_tile_eco,core_area_um2,41665
 vpe_tile_eco,die_area_um2,43447.2
 vpe_tile_eco,excepted_endpoints,0
 vpe_tile_eco,exceptions,1
-vpe_tile_eco,hold_slack_ns,0.005347
+vpe_tile_eco,hold_slack_ns,0.007188
 vpe_tile_eco,period_ns,1.176
-vpe_tile_eco,power_mw,71.4471
-vpe_tile_eco,setup_slack_ns,0.004008
-vpe_tile_eco,synth_cells,71568
+vpe_tile_eco,power_mw,71.353
+vpe_tile_eco,setup_slack_ns,0.006978
+vpe_tile_eco,synth_cells,71712
 vpe_tile_eco,timed_endpoints,61652
-vpe_tile_eco,wire_length_um,831672
+vpe_tile_eco,wire_length_um,839067
 vpe_tile_lp,bench_col_hop_cycles,1
 vpe_tile_lp,bench_dma_bytes_per_cycle,16
 vpe_tile_lp,bench_load_to_use_cycles,4

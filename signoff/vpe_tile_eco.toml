@@ -33,6 +33,9 @@ gds   = "$eco/pnr/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The gate that the change leaves without a load (runs/late_change_cells.txt).
+except = ["_121326_"]
+reason = "_121326_ (AND5x1) gave up its loads to copies of its inputs' logic that the patch made, so that the unchanged paths keep the frozen logic; left without a load it was removed as dead. No other cell moved or changed"
 
 # =============================================================================
 # Goals of the change
